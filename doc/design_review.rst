@@ -1,0 +1,147 @@
+Tallapoosa-SD design review
+===========================
+
+The plan was reviewed before design work by readers who had no part in it and
+who had only the requirements and the plan. Each row is a fault that they
+showed with a concrete case, the fix that the specification now carries, and
+the test or run that covers it. Bench runs are named by their ``+test``
+argument (Tallapoosa-SD testbench).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - One configuration register serves three live windows. A 1,024-vector,
+       three-pass window runs 24,576 cycles while the next loads with another
+       configuration and a third packet arrives.
+     - high
+     - Configuration is copied per bank at the window start. Noise scaling and
+       clip travel with each vector, and the pass header is copied at the
+       pass's first issue.
+     - ``windows`` and ``backpressure`` (every LLR and header checked)
+   * - DR-02
+     - Windows framed only by counting never recover from a clamped length, a
+       mid-window reset or a missing R half.
+     - high
+     - Start flag in the first R half of group 0, framing rules and error
+       flags in the interface description.
+     - ``framing``, ``reset_traffic``, ``reset_repeat``
+   * - DR-03
+     - A stale prior stream after a block reset shifts every later prior.
+     - high
+     - ``pri_first`` and ``pri_tag`` with the restart number. Prior ingress
+       discards beats that do not match its target pass.
+     - ``reset_traffic`` (stale priors sent after the reset and discarded)
+   * - DR-04
+     - A registered ``scan_en`` inside a chain drops out of shift.
+     - high
+     - Static test controls and ``scan_in`` are never registered and are held
+       by case analysis.
+     - scan shift simulation on the final netlist (pending: scan is stitched
+       in the layout flow)
+   * - DR-05
+     - A maximum-score sentinel wraps and a path with no parent wins.
+     - high
+     - Valid bit on every list entry, saturating scores, level 7 expands only
+       the root.
+     - ``saturate``, and the model against the RTL at K = 8 and K = 16
+   * - DR-06
+     - The tag gather reads a parent list that already holds a later vector.
+     - high
+     - Parent histories latched when the vector enters; double-buffered state.
+     - ``workload`` against the bit-exact model
+   * - DR-07
+     - A flattened bitonic merge is about 830 ps at the slow corner.
+     - high
+     - Rank merge: one comparator level, a decode and a one-hot select.
+     - placed timing of the merge loop in the first placement's run record
+   * - DR-08
+     - K = 16 is near 165,000 synthesized cells, over what sign-off fits.
+     - high
+     - First synthesis counts K = 16 and K = 8; K set by the size rule.
+     - cell counts in the runs table
+   * - DR-09
+     - Expanding R into odd multiples at the head adds about 9,600 flops.
+     - medium
+     - Raw R travels; each stage forms its own multiples.
+     - flop count of the first synthesis
+   * - DR-10
+     - Dropping each level's priors leaves none for the LLR unit.
+     - medium
+     - All 192 prior bits travel to the LLR unit.
+     - ``workload`` passes 2 and 3 against the model's extrinsic values
+   * - DR-11
+     - Nine prior macros for eight slots in the last pair overflow the core
+       height.
+     - medium
+     - Prior columns by word: word 0 beside the R column, words 1 and 2 in the
+       last pair.
+     - floorplan check in CI
+   * - DR-12
+     - K = 24 needs an 8-bit tag and a bitonic clean-up of 24 is undefined.
+     - medium
+     - Tags are clog2(K) + 3 bits, and the rank merge serves any K.
+     - lint at K = 8, 16 and 24 in CI, and ``kother`` at K = 16 and K = 24
+   * - DR-13
+     - Output budgets charged with clock insertion delay.
+     - rejected
+     - No change. Port budgets count from the mean clock arrival.
+     - port budget items of the timing sign-off
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R2-1
+     - A configuration packet sent between reset and the first start was
+       dropped, so window 0 ran with reset values.
+     - high
+     - Configuration packets are always taken. Only R and vector beats are
+       dropped before the first start.
+     - ``reset_traffic`` (``reset_post`` opens with a packet)
+   * - R2-2
+     - A single window followed by silence was never closed, or closing at L
+       lost the report of extra vectors.
+     - high
+     - A window closes at vector L or at a start. Vectors after the close are
+       reported as long in the next window's headers.
+     - ``single``, ``framing``
+   * - R2-3
+     - Priors owed from before a block reset carry the same window and pass
+       tag as the new window 0.
+     - high
+     - Restart number in the configuration packet, echoed in the header and
+       copied into ``pri_tag``; beats with another restart number are
+       discarded.
+     - ``reset_traffic``
+   * - R2-4
+     - With short windows the echo of a pass read a bank register that the
+       next window had already overwritten.
+     - high
+     - The complete header is copied into a four-deep header queue when a
+       pass issues its first vector; issue stalls while it is full.
+     - ``windows`` (eight-vector windows back to back)
+   * - R2-5
+     - The decoder and prior ingress could read the pass number in
+       ``pri_tag`` differently and hang pass 2.
+     - medium
+     - ``pri_tag`` carries the pass number of the header whose LLRs produced
+       the priors. Ingress filling pass p+1 accepts pass p.
+     - every multi-pass run (the model writes tags from the producing header)

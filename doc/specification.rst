@@ -1,0 +1,335 @@
+Tallapoosa-SD specification
+===========================
+
+Tallapoosa-SD is a K-best sphere detector for a four-layer 64-QAM uplink. It
+takes QR-rotated receive vectors and R matrices from the QR unit, searches the
+eight real levels of each vector, and sends 8-bit extrinsic LLRs to the LDPC
+decoder. Priors from the decoder bias up to two further passes over the same
+window. The block is one flat ASAP7 level with 34 SRAM macros. It runs at
+1.4 GHz (714 ps) and sustains one vector every eight cycles, which is
+175 M vectors/s and covers three passes over a four-layer 50 MHz carrier.
+
+The ports, formats and every rule that you can observe at the pins are given in
+the interface description (Tallapoosa-SD interface). This document gives the
+function, the arithmetic, the structure and the derived sizes.
+
+Names
+-----
+
+============================  ==============================================
+Item                          Name
+============================  ==============================================
+Top module and level          ``tallapoosa_sd``
+Clock (port and SDC clock)    ``clk``, one clock for every mode
+Reset                         ``rst_n``, active low, asynchronous at the pin
+Modes                         ``func`` (714 ps), ``bist`` (714 ps), ``shift`` (5 ns)
+Sizing parameter              ``K`` in ``tsd_pkg``, legal 8, 16 or 24
+Bench figures                 ``FIGURE cycles_per_vector``, ``FIGURE bist_cycles``
+============================  ==============================================
+
+K is set by the define ``TSD_K`` (default 8). Lanes are K/8 and list tags are
+clog2(K) + 3 bits.
+
+Detection
+---------
+
+Real-valued model
+~~~~~~~~~~~~~~~~~
+
+A vector carries eight real receive values :math:`y_0 \dots y_7` (14-bit
+signed). Real level 2k is the real part of layer k and level 2k+1 its
+imaginary part. The R matrix of a group of eight subcarriers has four real
+diagonal entries :math:`d_0 \dots d_3` and six complex entries
+:math:`r_{kj}` (k < j), each part 12-bit signed. It arrives as 16 reals in
+this order:
+
+=====  =================  =====  =================
+Index  Entry              Index  Entry
+=====  =================  =====  =================
+0-3    d0, d1, d2, d3     10-11  r12 (real, imaginary)
+4-5    r01 (real, imag.)  12-13  r13
+6-7    r02                14-15  r23
+8-9    r03
+=====  =================  =====  =================
+
+The real matrix H (8 x 8, upper triangular) is formed as follows, for layer k
+and every layer j > k:
+
+============  ==========  ============  ===============  ===============
+Row           H[l][l]     H[l][l+1]     H[l][2j]         H[l][2j+1]
+============  ==========  ============  ===============  ===============
+l = 2k        d_k         0             Re r_kj          -Im r_kj
+l = 2k+1      d_k         (none)        Im r_kj          Re r_kj
+============  ==========  ============  ===============  ===============
+
+So :math:`y_l = \sum_{j \ge l} H[l][j]\,a_j` plus noise, where :math:`a_j` is
+the PAM-8 amplitude at level j.
+
+Symbols
+~~~~~~~
+
+A level's symbol is a child index c from 0 to 7. Its amplitude is
+:math:`a = 2c - 7` and its three bits are the Gray code
+:math:`g = c \oplus (c \gg 1)`. Bit j of g (j = 0, 1, 2) is LLR number
+3l + j. A layer's six bits are therefore LLRs 6k to 6k+5.
+
+Scoring a child
+~~~~~~~~~~~~~~~
+
+The search runs from level 7 down to level 0. A path at level l carries the
+decided amplitudes of levels above l. For a parent path and each child c at
+level l, with the vector's noise shift ``sh`` (0 to 11) and half-step bit
+``half``:
+
+#. Interference: :math:`I = \sum_{j>l} H[l][j]\,a_j`, exact (18-bit signed is
+   enough).
+#. Residual base: :math:`b = y_l - I`, exact, then
+   :math:`b_s = b \ggg sh` (arithmetic shift, rounding toward minus infinity).
+#. Child term: :math:`m_c = (d_l \cdot a_c) \ggg sh`, with :math:`d_l = H[l][l]`.
+#. Distance: :math:`e = b_s - m_c`, :math:`u = \min(|e|, 255)`,
+   :math:`q = u^2`, and the scaled distance
+   :math:`\mathit{ped} = q + (q \gg 1)` if ``half`` is set, else :math:`q`.
+#. Prior penalty: with :math:`\lambda_j` the signed 8-bit prior of LLR
+   3l + j (zero in pass 1),
+   :math:`\mathit{pen} = \sum_{j=0}^{2} \big(g_j\,?\,\max(\lambda_j,0) : \max(-\lambda_j,0)\big)`.
+#. Score: :math:`\min(\mathit{score}_{parent} + \mathit{ped} + \mathit{pen},\ 65535)`.
+   A child of an invalid parent is invalid.
+
+Scores are 16-bit unsigned and saturate. The prior convention is
+:math:`\lambda = \log P(0)/P(1)`, so a bit that disagrees with the sign of its
+prior pays :math:`|\lambda|`.
+
+Keeping the K best
+~~~~~~~~~~~~~~~~~~
+
+Level 7 starts from one valid root path (score 0, no decided symbols) followed
+by K-1 invalid entries. At every level the children of all K parents are
+listed in the order parent 0 children 0 to 7, parent 1 children 0 to 7, and so
+on. They are sorted by the key (invalid, score), ascending, with a stable sort,
+and the first K form the next list. Each kept path inherits its parent's
+decided symbols and adds its own c. Level 7 therefore keeps eight valid paths
+at K = 16 and the rest are invalid. An invalid entry never wins against a valid
+one, whatever its score.
+
+The stable order is what the hardware produces, so the model and the RTL agree
+bit for bit, ties included.
+
+LLRs
+~~~~
+
+After level 0 the list holds K paths sorted by key. Entry 0 is the best path
+and is always valid. For each LLR i = 3l + j, let :math:`b_0` be bit j of the
+best path's Gray code at level l.
+
+#. Find the first valid entry whose bit differs from :math:`b_0`. If one
+   exists, :math:`\Delta = \mathit{score} - \mathit{score}_0` and
+   :math:`L = +\Delta` if :math:`b_0 = 0`, else :math:`-\Delta`.
+#. If none exists (no counter-hypothesis), :math:`L = +\mathit{clip}` if
+   :math:`b_0 = 0`, else :math:`-\mathit{clip}`.
+#. Clip: :math:`L_c = \max(-\mathit{clip}, \min(\mathit{clip}, L))`.
+#. Extrinsic: :math:`x = L_c - \lambda_i`, saturated to -128 ... 127.
+
+``clip`` is the window's LLR clip (1 to 127). Subtracting the prior removes
+the decoder's own contribution, so the decoder never counts it twice.
+
+Passes and windows
+------------------
+
+A window is up to L vectors (L from 8 to 1024) loaded from the QR stream into
+one of two banks. It runs passes 1 to P (P from 1 to 3). Pass 1 uses zero
+priors. Pass p+1 uses the priors that the decoder returns for the LLRs of pass
+p. Every pass sends one header beat (``llr_echo``) and then one LLR beat per
+vector, in vector order. Passes leave in issue order, and windows in arrival
+order.
+
+While one window runs, the next loads into the other bank. A bank is freed
+when the last pass of its window has read its last vector. The issue slot
+advances every eight cycles, with no gap between passes or windows, whenever
+the next vector's data, its prior (passes 2 and 3) and an output credit are
+there.
+
+The configuration in effect for a window (P, L, noise scaling, clip and the
+restart number) is copied into its bank when its start beat is taken. The
+noise scaling and clip then travel with each vector, and the pass header is
+copied when the pass issues its first vector, so windows of different
+configuration share the pipeline without mixing.
+
+Structure
+---------
+
+================================  =============================================
+Unit                              Job
+================================  =============================================
+``tsd_ingress``                   QR stream skid buffer, beat parsing, window framing, next configuration, writes into the loading bank
+``tsd_window_ctrl``               bank states, passes, the issue slot, output credits, pass headers
+``tsd_vector_buffer``             16 macros, two banks of receive vectors
+``tsd_rmatrix_buffer``            6 macros, two banks of R matrices
+``tsd_prior_buffer``              12 macros, the priors of one window
+``tsd_prior_ingress``             prior port skid buffer, tag and framing check, prior write pipeline
+``tsd_head``                      registers the read payload and builds the root list
+``tsd_level_stage`` x 8           one real level each, level 7 first
+``tsd_llr_unit``                  max-log LLRs, clip, prior subtraction
+``tsd_output_queue``              credit-counted LLR queue, header beats, the ``llr_`` port
+``tsd_bist_ctrl``                 March C- controller for all 34 macros
+``tsd_sram_256x64``,              macro wrappers with the BIST collar
+``tsd_sram_128x64``
+``tsd_clock_gate``, ``tsd_sync``  clock gate and synchronizer wrappers
+================================  =============================================
+
+Level stage
+~~~~~~~~~~~
+
+A level stage takes a new vector every eight cycles. In each of the eight
+cycles every one of its K/8 lanes takes one parent, cancels the interference of
+the parent's decided symbols and scores its eight children. The K children of
+a cycle are sorted by a pipelined batch sorter. The list merge then merges the
+sorted batch into the sorted running list of the K best.
+
+The list merge is the one recurrence of the design and is not pipelined. It is
+a rank merge. Running entry i is compared with batch entry j only where
+i + j < K (36 comparators at K = 8, 136 at K = 16). Because both inputs are
+sorted, each entry's comparison results form a thermometer code, so its new
+position is decoded from two neighbouring bits, and a one-hot select writes
+each new position. The loop is one comparator level, a decode and a one-hot
+select. A bitonic merge would need three comparator levels and does not fit.
+
+Ties go to the running list, and the sorter is stable, which gives the stable
+order that the detection rules above define.
+
+When a vector's last batch has merged, the stage resolves each kept path's
+decided symbols from its tag (parent, child), reading a copy of the parent
+histories latched when the vector entered. A stage holds a vector for two slots
+(16 cycles), so two vectors are in a stage at once, and any state that
+outlives eight cycles is double-buffered.
+
+Each stage forms the odd multiples of its own row from the raw 12-bit R
+entries, so R travels raw. The payload shrinks as it goes: a stage drops its
+own receive real, and the even level of a layer drops that layer's R row. All
+192 prior bits travel to the LLR unit, and each stage taps the 24 of its own
+level.
+
+Memories
+~~~~~~~~
+
+=========  ====================  =====================================  ==============
+Buffer     Macros                Organization                           BIST index
+=========  ====================  =====================================  ==============
+Vectors    16 x fakeram_256x64   2 banks x 4 rows (vector[9:8]) x 2     8b + 2r + w
+                                 words, address vector[7:0]
+R          6 x fakeram7_128x64   2 banks x 3 words, address vector[9:3] 16 + 3b + w
+Priors     12 x fakeram_256x64   4 rows x 3 words, address vector[7:0]  22 + 3r + w
+=========  ====================  =====================================  ==============
+
+Ingress writes only the loading bank and passes read only the active bank, so
+the vector and R buffers never see a read and a write on one macro. The prior
+buffer is single ported. A pass read wins its cycle and the prior write waits.
+
+Every macro sits behind a wrapper with a collar. Its inputs come straight from
+flops, with the BIST mux in front of them, and its read data is registered at
+once. The BIST compare reads those read-data flops one cycle later. Neither
+adds logic to a functional path. A read requested in cycle t appears at the
+wrapper's output in cycle t+3.
+
+The kit ships only a typical view of each macro, so both are timed with a 10%
+derate. For power and IR analysis a 256x64 takes 3 mW and a 128x64 2 mW,
+active every cycle. These figures rest on an abstract and typical-only SRAM
+model and are estimates.
+
+Pipeline and sizes
+------------------
+
+Score and metric widths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  ====================================================
+Quantity           Bits   Reason
+=================  =====  ====================================================
+Interference, b    18     seven terms of at most 2048 x 7 plus a 14-bit y
+Residual u         8      saturated, so the squarer is 8 x 8
+Distance q         16     255 squared
+Scaled distance    17     q + q/2
+Prior penalty      9      three bits at most 128 each
+Score              16     saturating; an LLR needs at most 127 of range
+Tag                6      clog2(K) + 3 at K = 8
+=================  =====  ====================================================
+
+List merge budget
+~~~~~~~~~~~~~~~~~
+
+The 714 ps period less 21 ps of uncertainty, flop clock-to-output and setup
+(about 60 ps) and a 5% late derate leaves about 600 ps. At the slow corner a
+17-bit comparator is about 150 ps, the two-bit decode about 40 ps, and a
+one-hot select of up to 2K candidates with its fan-out about 160 ps, which
+gives about 350 ps, so the loop has about 250 ps of margin for wire.
+
+Latency and the output queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A vector is issued at the start of a slot. Its payload is read (three cycles),
+registered in the head and enters level 7 at the next slot boundary, eight
+cycles after issue. Each stage takes two slots, so level 0 delivers its list
+136 cycles after issue, and the LLR unit writes the output queue at most eight
+cycles later. About 144 cycles of latency hold 18 vectors in flight. The
+output queue holds ``OUTPUT_DEPTH`` = 24 LLR beats, 18 plus four for short
+``llr_ready`` bursts, rounded up, and an issue spends one credit. A vector is
+issued only with a credit in hand, so backpressure never drops a vector. The
+exact latency is given by the RTL and recorded in the run records.
+
+A small header queue beside the output queue holds the header of each pass in
+flight. It is four deep, and issue of a pass's first vector stalls while it is
+full.
+
+Reset
+~~~~~
+
+``rst_n`` passes the two-flop synchronizer ``u_reset_sync`` and one register
+stage per region, then clears control state synchronously. Datapath registers
+have no reset, and no datapath value reaches an output unless a reset valid
+bit qualifies it. The internal reset takes hold at most four cycles after
+``rst_n`` falls and releases at most four cycles after it rises. The minimum
+reset pulse is four cycles of ``clk``, which covers the synchronizer, the
+region copies and one clearing edge. Every skid buffer, valid bit, credit and
+pointer is cleared by that edge.
+
+BIST
+~~~~
+
+The controller runs March C- (10N) on all 34 macros in parallel: up(w0);
+up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). It runs once on a
+solid background and once on a checkerboard (bit j of the word at address a
+is the value XOR j[0] XOR a[0]), one operation a cycle over 256 addresses. The
+128-word macros take part only below address 128. That is 2 x 10 x 256 = 5,120
+operations plus the synchronizer and the compare pipeline, about 5,130 cycles
+against the limit of 20,000.
+
+Floorplan and clocking
+----------------------
+
+The outline is 3:2, wide east-west, sized for 66% utilization (standard
+cells, taps and macros over the core). At K = 8 the plan estimated about
+14,000 um2 of standard cells and 21,830 um2 of macros (28 x 702.24 and
+6 x 361.15), so a core of about 54,000 um2, about 285 x 190 um. The first
+placement corrects these numbers, and the outline is fixed at RTL freeze.
+
+The macros stand in eight columns of four (the R buffer's six in one column)
+in the west 65% of the core, as four pairs. In each pair the west column is
+mirrored (MY) and the east column is R0, so both pin edges face a central
+channel of about 10 um that holds their collars. From west to east the pairs
+are vector bank 0, vector bank 1, the R buffer with prior word 0, and prior
+words 1 and 2. A 10 um strip along the west edge holds the ingress beside the
+``qr_`` pins. ``tsd_head`` stands against the east face of the macro region,
+the eight stages run east from it in order, and the LLR unit and output queue
+sit on the east edge next to the ``llr_`` pins, with the ``pri_`` pins beside
+them. The BIST controller sits south of the macro columns under the test pins.
+
+Power uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh joined to
+M6 by via stacks, with M5 straps over each macro column tied to the macros' M4
+supply pins. The block's supply pins are its M9 straps. Signals route on M2 to
+M7. Static IR drop is at most 3% per rail.
+
+``clk`` enters on the north edge at the west end of the stage region. The tree
+is built with a skew bound and clock wires on M5 to M7. The macro clock pins
+are taken off before the tree and hung on the register tree about 60 ps ahead
+of their collar flops, so the macros' 50 ps input hold is met by the clock
+offset and not by delay buffers. The read path (218 ps clock-to-output plus
+the 10% derate) has room for that offset.
