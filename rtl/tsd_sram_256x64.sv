@@ -1,0 +1,124 @@
+// SRAM 256x64 with BIST collar
+
+module tsd_sram_256x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        bist_mode,
+
+  // functional port
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+
+  // BIST broadcast
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_value,
+  input  logic        bist_checker,
+  input  logic        bist_compare,
+  input  logic        bist_expect,
+  input  logic        bist_expect_checker,
+  input  logic        bist_expect_addr0,
+  input  logic        bist_clear,
+  output logic        fail
+);
+
+  logic        pattern_even;
+  logic        pattern_odd;
+  logic        request_ce;
+  logic        request_we;
+  logic [7:0]  request_addr;
+  logic [63:0] request_wdata;
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [63:0] macro_wdata;
+  logic [63:0] macro_rdata;
+
+  logic        compare_valid;
+  logic        expect_even;
+  logic        expect_odd;
+  logic        mismatch;
+
+  // expand the write pattern
+  assign pattern_even = bist_value ^ (bist_checker & bist_addr[0]);
+  assign pattern_odd = bist_value ^ (bist_checker & ~bist_addr[0]);
+
+  // select the request
+  always_comb begin
+    if (bist_mode) begin
+      request_ce = bist_ce;
+      request_we = bist_we;
+      request_addr = bist_addr;
+      request_wdata = {32{pattern_odd, pattern_even}};
+    end else begin
+      request_ce = ce;
+      request_we = we;
+      request_addr = addr;
+      request_wdata = wdata;
+    end
+  end
+
+  // register the macro inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_ce <= 1'b0;
+      macro_we <= 1'b0;
+    end else begin
+      macro_ce <= request_ce & ~test_mode;
+      macro_we <= request_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_addr <= request_addr;
+    macro_wdata <= request_wdata;
+  end
+
+  // macro
+  fakeram_256x64 u_macro (
+    .rd_out (macro_rdata),
+    .addr_in(macro_addr),
+    .we_in  (macro_we),
+    .wd_in  (macro_wdata),
+    .clk    (clk),
+    .ce_in  (macro_ce)
+  );
+
+  // register the read data
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+  // register the compare request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= bist_compare;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expect_even <= bist_expect ^ (bist_expect_checker & bist_expect_addr0);
+    expect_odd <= bist_expect ^ (bist_expect_checker & ~bist_expect_addr0);
+  end
+
+  // compare the read data
+  assign mismatch = |(rdata ^ {32{expect_odd, expect_even}});
+
+  // hold the failure
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      fail <= 1'b0;
+    end else if (compare_valid && mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,37 @@
+// Model of the fakeram_256x64 macro
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+  string       switch_seen;
+  string       verdict;
+  logic        stuck;
+
+  // follow the fault switch
+  always @(posedge clk) begin
+    if (verdict == "" || tsd_fault_pkg::fault_instance != switch_seen) begin
+      switch_seen <= tsd_fault_pkg::fault_instance;
+      verdict <= tsd_fault_pkg::is_faulty($sformatf("%m")) ? "stuck" : "good";
+    end
+  end
+
+  assign stuck = verdict == "stuck";
+
+  // read before write
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in] | 64'(stuck);
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
