@@ -130,6 +130,15 @@ empty window produces no output. Errors found while no window is open (orphan
 and long) are reported in the next window's headers. After reset no window is
 open, so R and vector beats are dropped until a start.
 
+A few cases follow from these rules and are stated to settle them. A start
+that finds a first half held discards it without an error, and so does a start
+after a group that has an R and no vector. A configuration packet or an
+unknown beat between the two R halves leaves the held first half in place. A
+load restarted by a start in an empty window keeps the errors found so far and
+takes the next configuration as it stands at the second start; the empty
+window takes no window number. A window still loading produces nothing until
+it closes.
+
 Priors
 ------
 
@@ -163,6 +172,10 @@ and pass p+1 issues vector v only after its prior is written. Until then
 ``pri_ready`` is low. A pass read and a prior write that meet on one prior
 macro in one cycle are ordered read first. The write is done a cycle later,
 and the read sees the old prior.
+
+Window numbers count modulo 4, so a tag repeats four windows later. A prior
+that the decoder returns more than three windows late can therefore match a
+later window, which the block cannot tell apart.
 
 After a reset of the block alone, the decoder may keep sending priors that it
 owed. They carry the old restart number and are discarded. The decoder need

@@ -140,7 +140,8 @@ one of two banks. It runs passes 1 to P (P from 1 to 3). Pass 1 uses zero
 priors. Pass p+1 uses the priors that the decoder returns for the LLRs of pass
 p. Every pass sends one header beat (``llr_echo``) and then one LLR beat per
 vector, in vector order. Passes leave in issue order, and windows in arrival
-order.
+order. Every pass of a window leaves before the first pass of the next
+window, so windows never interleave at the output.
 
 While one window runs, the next loads into the other bank. A bank is freed
 when the last pass of its window has read its last vector. The issue slot
@@ -227,7 +228,9 @@ buffer is single ported. A pass read wins its cycle and the prior write waits.
 Every macro sits behind a wrapper with a collar. Its inputs come straight from
 flops, with the BIST mux in front of them, and its read data is registered at
 once. The BIST compare reads those read-data flops one cycle later. Neither
-adds logic to a functional path. A read requested in cycle t appears at the
+adds logic to a functional path. The one gate after a flop is on the chip
+enable, which ``test_mode`` forces off, because in scan shift the chip-enable
+flop is part of a chain. A read requested in cycle t appears at the
 wrapper's output in cycle t+3.
 
 The kit ships only a typical view of each macro, so both are timed with a 10%

@@ -35,6 +35,7 @@ module tsd_sram_128x64 (
   logic [63:0] request_wdata;
 
   logic        macro_ce;
+  logic        macro_enable;
   logic        macro_we;
   logic [6:0]  macro_addr;
   logic [63:0] macro_wdata;
@@ -72,7 +73,7 @@ module tsd_sram_128x64 (
       macro_ce <= 1'b0;
       macro_we <= 1'b0;
     end else begin
-      macro_ce <= request_ce & ~test_mode;
+      macro_ce <= request_ce;
       macro_we <= request_we;
     end
   end
@@ -82,6 +83,10 @@ module tsd_sram_128x64 (
     macro_wdata <= request_wdata;
   end
 
+  // Gate the chip enable after its flop, because in scan shift that flop is
+  // part of a chain and its shifted value must not reach the macro.
+  assign macro_enable = macro_ce & ~test_mode;
+
   // macro
   fakeram7_128x64 u_macro (
     .rd_out (macro_rdata),
@@ -89,7 +94,7 @@ module tsd_sram_128x64 (
     .we_in  (macro_we),
     .wd_in  (macro_wdata),
     .clk    (clk),
-    .ce_in  (macro_ce)
+    .ce_in  (macro_enable)
   );
 
   // register the read data
