@@ -1,0 +1,205 @@
+// Output queue
+
+module tsd_output_queue
+  import tsd_pkg::*;
+  import tsd_control_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  bist_mode,
+
+  // pass headers
+  input  logic                  header_push,
+  input  header_t               header,
+  output logic                  header_room,
+
+  // LLR unit
+  input  logic                  write_valid,
+  input  logic [LLR_BUS_W-1:0]  write_llr,
+  input  logic                  write_first,
+  input  logic                  write_last,
+
+  // LLR port
+  output logic                  llr_valid,
+  output logic [LLR_BUS_W-1:0]  llr_data,
+  output logic                  llr_echo,
+  output logic                  llr_last,
+  input  logic                  llr_ready,
+
+  // output credits
+  output logic                  credit_return
+);
+
+  localparam int ENTRY_W = LLR_BUS_W + 2;
+
+  // data entries
+  logic [ENTRY_W-1:0]          entries [OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0]     write_select;
+  logic [OUTPUT_DEPTH-1:0]     read_select;
+  logic [OUTPUT_COUNT_W-1:0]   data_count;
+  logic [ENTRY_W-1:0]          head_entry;
+  logic [LLR_BUS_W-1:0]        head_llr;
+  logic                        head_first;
+  logic                        head_last;
+
+  // header entries
+  header_t                     headers [HEADER_DEPTH];
+  logic [HEADER_POINTER_W-1:0] header_write_pointer;
+  logic [HEADER_POINTER_W-1:0] header_read_pointer;
+  logic [HEADER_COUNT_W-1:0]   header_count;
+  logic                        pass_open;
+  logic                        first_due;
+
+  // output register
+  logic                        header_ready;
+  logic                        data_ready;
+  logic                        beat_ready;
+  logic [LLR_BUS_W-1:0]        beat_data;
+  logic                        load;
+  logic                        send_header;
+  logic                        send_data;
+
+  // write the data entries
+  // Each 194-bit entry has its own clock gate, opened only for its write.
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : entry
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] stored;
+
+    tsd_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (write_valid & write_select[i]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {write_last, write_first, write_llr};
+    end
+
+    assign entries[i] = stored;
+  end
+
+  // read the oldest entry
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+      head_entry = head_entry | (entries[i] & {ENTRY_W{read_select[i]}});
+    end
+  end
+
+  assign {head_last, head_first, head_llr} = head_entry;
+
+  // write the header entries
+  always_ff @(posedge clk) begin
+    if (header_push) begin
+      headers[header_write_pointer] <= header;
+    end
+  end
+
+  assign header_room = header_count != HEADER_COUNT_W'(HEADER_DEPTH);
+
+  // choose the next beat
+  // The next pass's header leaves as soon as the last data beat of the pass
+  // before it has left, so it never delays that pass's first data beat. The
+  // choice uses state alone; llr_ready, which arrives late, only loads it.
+  assign header_ready = ~pass_open & (header_count != '0);
+  assign data_ready = pass_open & (data_count != '0);
+  assign beat_ready = header_ready | data_ready;
+  assign beat_data = header_ready ? {{(LLR_BUS_W - $bits(header_t)){1'b0}}, headers[header_read_pointer]}
+                                  : head_llr;
+  assign load = ~llr_valid | llr_ready;
+  assign send_header = load & header_ready;
+  assign send_data = load & data_ready;
+
+  // move the data pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= OUTPUT_DEPTH'(1);
+      read_select <= OUTPUT_DEPTH'(1);
+      data_count <= '0;
+    end else begin
+      if (write_valid) begin
+        write_select <= {write_select[OUTPUT_DEPTH-2:0], write_select[OUTPUT_DEPTH-1]};
+      end
+      if (send_data) begin
+        read_select <= {read_select[OUTPUT_DEPTH-2:0], read_select[OUTPUT_DEPTH-1]};
+        data_count <= data_count + OUTPUT_COUNT_W'(write_valid) - OUTPUT_COUNT_W'(1);
+      end else begin
+        data_count <= data_count + OUTPUT_COUNT_W'(write_valid);
+      end
+    end
+  end
+
+  // move the header pointers and track the pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_write_pointer <= '0;
+      header_read_pointer <= '0;
+      header_count <= '0;
+      pass_open <= 1'b0;
+      first_due <= 1'b0;
+    end else begin
+      if (header_push) begin
+        header_write_pointer <= header_write_pointer + 1'b1;
+      end
+      if (send_header) begin
+        header_read_pointer <= header_read_pointer + 1'b1;
+        header_count <= header_count + HEADER_COUNT_W'(header_push) - HEADER_COUNT_W'(1);
+      end else begin
+        header_count <= header_count + HEADER_COUNT_W'(header_push);
+      end
+      if (send_header) begin
+        pass_open <= 1'b1;
+        first_due <= 1'b1;
+      end else if (send_data) begin
+        pass_open <= ~head_last;
+        first_due <= 1'b0;
+      end
+    end
+  end
+
+  // load the output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_valid <= 1'b0;
+      llr_echo <= 1'b0;
+      llr_last <= 1'b0;
+    end else begin
+      if (bist_mode) begin
+        llr_valid <= 1'b0;
+      end else if (load) begin
+        llr_valid <= beat_ready;
+      end
+      if (load && beat_ready) begin
+        llr_echo <= header_ready;
+        llr_last <= data_ready & head_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && beat_ready) begin
+      llr_data <= beat_data;
+    end
+  end
+
+  // return a credit for each data beat taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= llr_valid & llr_ready & ~llr_echo;
+    end
+  end
+
+  // check the credits and the pass order
+  // The checks stay off until the reset has reached this region, since the
+  // flops are unknown before that.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(write_valid && data_count == OUTPUT_COUNT_W'(OUTPUT_DEPTH)));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !send_data || head_first == first_due);
+
+endmodule
