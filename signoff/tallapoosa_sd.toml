@@ -1,0 +1,89 @@
+# Tallapoosa-SD sign-off configuration
+
+include = "signoff/tallapoosa_sd.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/synth.v"
+def = "build/flow/results/placed.def"
+gds = "build/flow/results/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros and their own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/tsd_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/tsd_fault_pkg.sv", "tb/models/fakeram7_128x64.sv"]
+
+# asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "block reset from outside, two-flop synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "BIST start pin from the test controller, two-flop synchronizer u_bist_start_sync"
+
+# scan added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
+
+# budgets of the test and BIST pins, and the functional ports in shift
+[[timing.port]]
+name = "bist_*"
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "qr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "pri_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[power]
+workload = "test=workload"
