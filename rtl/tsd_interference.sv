@@ -23,7 +23,8 @@ module tsd_interference
   logic signed [R_W+1:0]        multiple3 [TERMS];
   logic signed [MULTIPLE_W-1:0] multiple5 [TERMS];
   logic signed [MULTIPLE_W-1:0] multiple7 [TERMS];
-  logic [SYMBOL_W*TERMS-1:0]    held_symbols [LANES];
+  logic [3:0]                   held_select [LANES][TERMS];
+  logic                         held_negate [LANES][TERMS];
 
   // form the odd multiples of the row
   always_ff @(posedge capture_clk) begin
@@ -38,9 +39,17 @@ module tsd_interference
   for (genvar n = 0; n < LANES; n++) begin : lane
     logic signed [BASE_W-1:0] sum;
 
-    // hold the parent symbols
+    // decode the parent symbols into one-hot magnitudes and signs
+    // The decode is registered, so the sum's cycle starts at the select.
     always_ff @(posedge clk) begin
-      held_symbols[n] <= symbols[n];
+      for (int m = 0; m < TERMS; m++) begin
+        logic [SYMBOL_W-1:0] symbol;
+        logic [1:0]          magnitude;
+        symbol = symbols[n][SYMBOL_W*m +: SYMBOL_W];
+        magnitude = symbol[1:0] ^ {2{~symbol[2]}};
+        held_select[n][m] <= 4'b0001 << magnitude;
+        held_negate[n][m] <= symbol[2] ^ ((LEVEL % 2 == 0) && (m % 2 == 1));
+      end
     end
 
     // subtract the selected multiple of every decided amplitude
@@ -49,20 +58,12 @@ module tsd_interference
     always_comb begin
       sum = BASE_W'(y);
       for (int m = 0; m < TERMS; m++) begin
-        logic [SYMBOL_W-1:0]          symbol;
-        logic [1:0]                   magnitude;
-        logic                         negate;
         logic signed [MULTIPLE_W-1:0] term;
-        symbol = held_symbols[n][SYMBOL_W*m +: SYMBOL_W];
-        magnitude = symbol[1:0] ^ {2{~symbol[2]}};
-        negate = symbol[2] ^ ((LEVEL % 2 == 0) && (m % 2 == 1));
-        case (magnitude)
-          2'd0: term = MULTIPLE_W'(multiple1[m]);
-          2'd1: term = MULTIPLE_W'(multiple3[m]);
-          2'd2: term = multiple5[m];
-          default: term = multiple7[m];
-        endcase
-        sum = sum + (negate ? ~BASE_W'(term) : BASE_W'(term)) + BASE_W'(negate);
+        term = ({MULTIPLE_W{held_select[n][m][0]}} & MULTIPLE_W'(multiple1[m]))
+             | ({MULTIPLE_W{held_select[n][m][1]}} & MULTIPLE_W'(multiple3[m]))
+             | ({MULTIPLE_W{held_select[n][m][2]}} & multiple5[m])
+             | ({MULTIPLE_W{held_select[n][m][3]}} & multiple7[m]);
+        sum = sum + (held_negate[n][m] ? ~BASE_W'(term) : BASE_W'(term)) + BASE_W'(held_negate[n][m]);
       end
     end
 

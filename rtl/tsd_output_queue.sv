@@ -38,6 +38,8 @@ module tsd_output_queue
   logic [OUTPUT_DEPTH-1:0]     write_select;
   logic [OUTPUT_DEPTH-1:0]     read_select;
   logic [OUTPUT_COUNT_W-1:0]   data_count;
+  logic [OUTPUT_COUNT_W-1:0]   count_kept;
+  logic [OUTPUT_COUNT_W-1:0]   count_sent;
   logic [ENTRY_W-1:0]          head_entry;
   logic [LLR_BUS_W-1:0]        head_llr;
   logic                        head_first;
@@ -112,6 +114,12 @@ module tsd_output_queue
   assign send_header = load & header_ready;
   assign send_data = load & data_ready;
 
+  // form both next counts ahead of llr_ready
+  // llr_ready arrives 360 ps into the cycle, so it only selects between
+  // counts that state alone has already formed.
+  assign count_kept = data_count + OUTPUT_COUNT_W'(write_valid);
+  assign count_sent = count_kept - OUTPUT_COUNT_W'(1);
+
   // move the data pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,9 +132,9 @@ module tsd_output_queue
       end
       if (send_data) begin
         read_select <= {read_select[OUTPUT_DEPTH-2:0], read_select[OUTPUT_DEPTH-1]};
-        data_count <= data_count + OUTPUT_COUNT_W'(write_valid) - OUTPUT_COUNT_W'(1);
+        data_count <= count_sent;
       end else begin
-        data_count <= data_count + OUTPUT_COUNT_W'(write_valid);
+        data_count <= count_kept;
       end
     end
   end
