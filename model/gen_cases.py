@@ -23,8 +23,11 @@ class Case:
 
     # Matrices
 
-    def matrix(self, diagonal=(300, 600), spread=200):
-        diagonals = [self.random.randint(*diagonal) for _ in range(4)]
+    def matrix(self, diagonal=(300, 600), spread=200, aligned=False):
+        if aligned:
+            diagonals = [64 * self.random.randint(5, 9) for _ in range(4)]
+        else:
+            diagonals = [self.random.randint(*diagonal) for _ in range(4)]
         entries = [self.random.randint(-spread, spread) for _ in range(12)]
         return diagonals + entries
 
@@ -75,12 +78,12 @@ class Case:
 
     # Whole windows
 
-    def window(self, count, sigma, inserts=None):
+    def window(self, count, sigma, inserts=None, aligned=False):
         inserts = inserts or {}
         r_reals = None
         for index in range(count):
             if index % 8 == 0:
-                r_reals = self.matrix()
+                r_reals = self.matrix(aligned=aligned)
                 if index == 0:
                     self.start(r_reals)
                 else:
@@ -115,6 +118,11 @@ def windows(case):
 
     # window 5 keeps the configuration of window 4
     case.window(40, 180)
+
+    # window 6: diagonals on multiples of 64 under a shift of 9, so that a
+    # child term loses only zero bits and a wrong rounding bit shows
+    case.config(2, 16, 9, 1, 80, 2)
+    case.window(16, 150, aligned=True)
 
 
 def framing(case):
