@@ -1,0 +1,79 @@
+# Flow targets: synthesis, cell counts, layout through placement, floorplan check
+
+PYTHON ?= python3
+K ?= 8
+DESIGN_K = 8
+# Threads for every tool; 8 for real runs, 4 while others share the machine
+NUM_CORES ?= 4
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(shell $(PYTHON) tools/rtl_files.py)
+export FLOW_HOME ?= /opt/orfs/flow
+
+SYNTH_DIR = $(FLOW_BUILD)/synth/k$(K)
+NETLIST = $(SYNTH_DIR)/tallapoosa_sd.v
+SYNTH_INPUTS = tools/synth.tcl constraints/flow.sdc constraints/common.sdc $(RTL_FILES)
+ORFS_WORK = $(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/tallapoosa_sd/base
+RESULTS = $(FLOW_BUILD)/results
+PLACED_DEF = $(RESULTS)/placed.def
+PLACED_PICTURE = $(RESULTS)/placed.png
+PLACED_TIMING = $(RESULTS)/placed_timing.txt
+STAMP = $(PYTHON) tools/stamp.py
+
+# Cells barred in layout: no flop without a scan twin, and no plain flop once the swap is done
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFHQN* DFFASRHQN* DFFL* DHL* DLL*
+
+.PHONY: synth count place place-repair check-floorplan check-floorplan-bad
+
+# Synthesis, redone when the RTL, the SDC, the script or K change
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@if $(STAMP) check $(SYNTH_DIR)/inputs.sha256 --text "K=$(K)" $(SYNTH_INPUTS) && [ -f $(NETLIST) ]; then \
+	  echo "synth: K=$(K) is up to date in $(SYNTH_DIR)"; \
+	else \
+	  echo "synth: K=$(K), $(words $(RTL_FILES)) files, $(NUM_CORES) threads, log in $(SYNTH_DIR)/synth.log"; \
+	  rm -f $(SYNTH_DIR)/inputs.sha256; \
+	  /usr/bin/time -f "synth: %e s, %M kB" gatesyn tools/synth.tcl -k $(K) -out $(SYNTH_DIR) -threads $(NUM_CORES) -- $(RTL_FILES) \
+	    2>&1 | tee $(SYNTH_DIR)/synth.log | grep -E "^synth|ERROR|FLOW-04[0-6]"; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	  $(STAMP) write $(SYNTH_DIR)/inputs.sha256 --text "K=$(K)" $(SYNTH_INPUTS); \
+	fi
+	@if [ $(K) -eq $(DESIGN_K) ]; then mkdir -p $(RESULTS) && cmp -s $(NETLIST) $(RESULTS)/synth.v || cp $(NETLIST) $(RESULTS)/synth.v; fi
+
+# Cell and flop counts of one K, as in make count K=16
+count: synth
+	@cat $(SYNTH_DIR)/counts.txt
+
+# Layout through detailed placement, then the DEF, the slow-corner paths and a picture
+place: synth
+	@mkdir -p $(RESULTS)
+	$(PYTHON) tools/orfs.py place --work $(ORFS_WORK) --netlist $(NETLIST) --cores $(NUM_CORES) --dont-use '$(LAYOUT_DONT_USE)'
+	rm -f $(PLACED_TIMING)
+	TSD_PLACED_ODB=$(ORFS_RESULTS)/3_place.odb TSD_DEF=$(PLACED_DEF) TSD_SDC=constraints/func.sdc TSD_REPORT=$(PLACED_TIMING) \
+	  laypnr -exit -threads $(NUM_CORES) tools/place_report.tcl
+	TSD_PLACED_ODB=$(ORFS_RESULTS)/3_place.odb TSD_SDC=constraints/bist.sdc TSD_REPORT=$(PLACED_TIMING) \
+	  laypnr -exit -threads $(NUM_CORES) tools/place_report.tcl
+	TSD_DEF=$(PLACED_DEF) TSD_PICTURE=$(PLACED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit tools/picture.tcl
+
+# Timing repair on the placed design, ahead of the clock tree, for a view of what repair recovers
+place-repair: place
+	$(PYTHON) tools/orfs.py place_repair_timing --work $(ORFS_WORK) --netlist $(NETLIST) --cores $(NUM_CORES) --dont-use '$(LAYOUT_DONT_USE)'
+	rm -f $(RESULTS)/repaired_timing.txt
+	TSD_PLACED_ODB=$(ORFS_RESULTS)/3_6_place_repair_timing.odb TSD_SDC=constraints/func.sdc TSD_REPORT=$(RESULTS)/repaired_timing.txt \
+	  laypnr -exit -threads $(NUM_CORES) tools/place_report.tcl
+
+# Floorplan and scan check of the placed design
+check-floorplan:
+	TSD_DEF=$(PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The same check on a copy with one macro flipped, which must fail
+check-floorplan-bad:
+	@test -f $(PLACED_DEF) || { echo "check-floorplan-bad: no $(PLACED_DEF); run make place"; exit 1; }
+	$(PYTHON) tools/flip_macro.py $(PLACED_DEF) $(RESULTS)/flipped.def
+	@TSD_DEF=$(RESULTS)/flipped.def openroad -no_init -exit scripts/check_floorplan.tcl > $(RESULTS)/flipped_check.txt 2>&1; \
+	status=$$?; grep -E "PASS  |FAIL  |check_floorplan:" $(RESULTS)/flipped_check.txt; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  macros" $(RESULTS)/flipped_check.txt; then \
+	  echo "check-floorplan-bad: PASS, the check refused the DEF with a flipped macro"; \
+	else \
+	  echo "check-floorplan-bad: FAIL, the check did not fail on the flipped macro"; exit 1; \
+	fi
