@@ -1,0 +1,59 @@
+# Tallapoosa-SD layout settings
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = tallapoosa_sd
+export DESIGN_NICKNAME = tallapoosa_sd
+export SYNTH_NETLIST_FILES = $(TSD_NETLIST)
+export SDC_FILE = $(TSD_ROOT)/constraints/flow.sdc
+export TSD_SDC_FILE = $(SDC_FILE)
+
+# Libraries
+# The first threshold gives taps, ties and fillers; synthesis mixes all three.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan
+# Core of 312.876 x 208.44 um (3:2) for 43,000 um2 of cells, taps and macros at 66%: at K=8 synthesis gives
+# 18,600 um2 of cells, the scan swap adds 2,300 and the macros take 21,800. A margin of 2.16 um to the die.
+export DIE_AREA = 0 0 317.196 212.76
+export CORE_AREA = 2.16 2.16 315.036 210.6
+export PRE_FLOORPLAN_TCL = $(TSD_ROOT)/flow/dont_use.tcl
+export FOOTPRINT_TCL = $(TSD_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(TSD_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TSD_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(TSD_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(TSD_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.70
+# Timing-driven placement keeps its net weights but not its trial repairs, which turned some 17,000 LVT and SLVT
+# cells into RVT on slack that the final wires then took back.
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(TSD_ROOT)/flow/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TSD_ROOT)/flow/dont_use.tcl
+
+# Clock tree
+# The tree's step skips its own repair; the hook reads the SDC again with the tree built and repairs then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TSD_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(TSD_ROOT)/flow/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1
