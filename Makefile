@@ -1,0 +1,99 @@
+# Tallapoosa-SD
+
+SHELL := /bin/bash
+
+.PHONY: help
+help:
+	@echo "make synth [K=8]        synthesis"
+	@echo "make count K=16         cells and flops at one K"
+	@echo "make place              layout through detailed placement, DEF, paths and picture"
+	@echo "make place-repair       timing repair of the placed design, and its paths"
+	@echo "make check-floorplan    floorplan and scan check of the placed design"
+	@echo "make check-floorplan-bad  the same check on a DEF with a flipped macro, which must fail"
+	@echo "make lint               lint of the RTL at K = 8, 16 and 24"
+	@echo "make bench              the bench's ten runs in Verilator"
+	@echo "make kother             the bench at K = 16 and K = 24 against their cases"
+	@echo "make xcheck             four-state runs: no control output unknown after reset"
+	@echo "make model              the model's self-checks and the cases against their generator"
+	@echo "make signoff-function   sign-off of lock, design, bench and mutants"
+	@echo "make early              sign-off's early checks on the placed DEF"
+	@echo "make ci                 everything that CI runs"
+
+# Flow
+include tools/flow.mk
+
+include tools/sim.mk
+
+# Lint
+DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS = tb/models/tsd_fault_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+LINT_DIR = build/lint
+
+.PHONY: lint
+lint:
+	@mkdir -p $(LINT_DIR)
+	@for k in 8 16 24; do \
+	  echo "lint: K=$$k"; \
+	  verilator --lint-only -Wall -DTSD_K=$$k --top-module tallapoosa_sd $(DESIGN_FILES) $(SIM_MODELS) \
+	    > $(LINT_DIR)/k$$k.log 2>&1 || { cat $(LINT_DIR)/k$$k.log; echo "lint: FAIL at K=$$k"; exit 1; }; \
+	done
+	@echo "lint: PASS at K = 8, 16 and 24"
+
+# Bench
+BENCH_DIR = build/bench
+BENCH_RUNS = workload windows framing saturate single reset_traffic reset_repeat backpressure bist_pass bist_fail
+VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -j $(NUM_CORES) -f tb/tallapoosa_sd_tb.f tb/models/ICGx1_ASAP7_75t_R.sv \
+  --top-module tallapoosa_sd_tb
+
+.PHONY: bench kother
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: building at K=8"
+	@$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/k8 -o sim > $(BENCH_DIR)/k8.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k8.build.log; exit 1; }
+	@for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/k8/sim +verilator+quiet +test=$$run > $(BENCH_DIR)/$$run.log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" $(BENCH_DIR)/$$run.log | tail -1); \
+	  echo "bench: $$run: $${result:-no verdict}"; \
+	  [ "$$result" = "BENCH PASS" ] || exit 1; \
+	done
+
+# The legal K values that the design does not use run a short case of their own
+kother:
+	@mkdir -p $(BENCH_DIR)
+	@for k in 16 24; do \
+	  echo "kother: building at K=$$k"; \
+	  $(VERILATOR_BENCH) -DTSD_K=$$k -Mdir $(BENCH_DIR)/k$$k -o sim > $(BENCH_DIR)/k$$k.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k$$k.build.log; exit 1; }; \
+	  $(BENCH_DIR)/k$$k/sim +verilator+quiet +test=kother +case=k$$k > $(BENCH_DIR)/kother_k$$k.log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" $(BENCH_DIR)/kother_k$$k.log | tail -1); \
+	  echo "kother: K=$$k: $${result:-no verdict}"; \
+	  [ "$$result" = "BENCH PASS" ] || exit 1; \
+	done
+
+# Model
+.PHONY: model cases
+model:
+	$(PYTHON) model/test_model.py
+	@rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	@diff -r -q build/cases tests/cases --exclude=README.rst && echo "model: committed cases equal the generator's" \
+	  || { echo "model: FAIL, tests/cases differ from model/gen_cases.py"; exit 1; }
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# Signoff
+SIGNOFF_CONFIG = signoff/tallapoosa_sd.toml
+
+.PHONY: signoff-function early ci tools-check
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(NUM_CORES) --out build/signoff/early
+
+tools-check:
+	@$(PYTHON) tools/check_tools.py
+
+# Everything that CI runs, cheapest first
+ci: lint model signoff-function kother xcheck place-repair check-floorplan early
+	$(PYTHON) scripts/placed_slack.py $(RESULTS)/repaired_timing.txt
