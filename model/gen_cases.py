@@ -25,7 +25,7 @@ class Case:
 
     def matrix(self, diagonal=(300, 600), spread=200, aligned=False):
         if aligned:
-            diagonals = [64 * self.random.randint(5, 9) for _ in range(4)]
+            diagonals = [512 * self.random.randint(1, 2) for _ in range(4)]
         else:
             diagonals = [self.random.randint(*diagonal) for _ in range(4)]
         entries = [self.random.randint(-spread, spread) for _ in range(12)]
@@ -119,7 +119,7 @@ def windows(case):
     # window 5 keeps the configuration of window 4
     case.window(40, 180)
 
-    # window 6: diagonals on multiples of 64 under a shift of 9, so that a
+    # window 6: diagonals on multiples of 512 under a shift of 9, so that a
     # child term loses only zero bits and a wrong rounding bit shows
     case.config(2, 16, 9, 1, 80, 2)
     case.window(16, 150, aligned=True)
