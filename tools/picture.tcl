@@ -14,5 +14,5 @@ set hidden {}
 foreach layer {M1 M2 M3 M5 M6 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.2 {*}$hidden $::env(TSD_PICTURE)
+save_image -resolution [expr {[info exists ::env(TSD_RESOLUTION)] ? $::env(TSD_RESOLUTION) : 0.2}] {*}$hidden $::env(TSD_PICTURE)
 puts "picture: wrote $::env(TSD_PICTURE)"
