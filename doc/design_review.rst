@@ -46,8 +46,8 @@ Plan review
      - high
      - Static test controls and ``scan_in`` are never registered and are held
        by case analysis.
-     - scan shift simulation on the final netlist (pending: scan is stitched
-       in the layout flow)
+     - scan shift simulation on the final netlist; not run yet (no final
+       netlist), so this row is open
    * - DR-05
      - A maximum-score sentinel wraps and a path with no parent wins.
      - high
@@ -63,17 +63,18 @@ Plan review
      - A flattened bitonic merge is about 830 ps at the slow corner.
      - high
      - Rank merge: one comparator level, a decode and a one-hot select.
-     - placed timing of the merge loop in the first placement's run record
+     - placed timing of the merge loop, +17.8 ps at the slow corner (run R03)
    * - DR-08
      - K = 16 is near 165,000 synthesized cells, over what sign-off fits.
      - high
      - First synthesis counts K = 16 and K = 8; K set by the size rule.
-     - cell counts in the runs table
+     - cell counts of run R01: 249,714 at K = 16, 124,662 at K = 8; no legal
+       K is under 110,000 and K = 8 is chosen (open: size)
    * - DR-09
      - Expanding R into odd multiples at the head adds about 9,600 flops.
      - medium
      - Raw R travels; each stage forms its own multiples.
-     - flop count of the first synthesis
+     - flop count of run R01 (31,754 at K = 8, no multiples at stage boundaries)
    * - DR-10
      - Dropping each level's priors leaves none for the LLR unit.
      - medium
@@ -85,7 +86,7 @@ Plan review
      - medium
      - Prior columns by word: word 0 beside the R column, words 1 and 2 in the
        last pair.
-     - floorplan check in CI
+     - floorplan check in CI (every macro in its column and orientation)
    * - DR-12
      - K = 24 needs an 8-bit tag and a bitonic clean-up of 24 is undefined.
      - medium

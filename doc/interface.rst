@@ -49,15 +49,15 @@ QR stream
 ``qr_data[127:124]`` holds the beat type. Bits that a type does not use are
 reserved and should be zero; the block ignores them.
 
-=====  ============  ===========================================================
-Type   Beat          Contents
-=====  ============  ===========================================================
-1      configuration the fields below
-2      R first half  R reals 0 to 7 in [95:0] (real i at [12i+11:12i]); [96] window start
-3      R second half R reals 8 to 15 in [95:0] (real 8+i at [12i+11:12i])
-4      vector        y levels 0 to 7 in [111:0] (level l at [14l+13:14l])
-other  (none)        dropped and reported
-=====  ============  ===========================================================
+=====  =============  ====================================================================
+Type   Beat           Contents
+=====  =============  ====================================================================
+1      configuration  the fields below
+2      R first half   R reals 0 to 7 in [95:0] (real i at [12i+11:12i]); [96] window start
+3      R second half  R reals 8 to 15 in [95:0] (real 8+i at [12i+11:12i])
+4      vector         y levels 0 to 7 in [111:0] (level l at [14l+13:14l])
+other  (none)         dropped and reported
+=====  =============  ====================================================================
 
 A window is a start beat (an R first half with bit 96 set) and then groups,
 each an R first half, an R second half and up to eight vectors. The start beat
@@ -67,16 +67,16 @@ v / 8.
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
-=========  ========  =======================  ============================================
-Bits       Field     Legal                    Value in effect
-=========  ========  =======================  ============================================
-[1:0]      passes    1 to 3                   0 gives 1
-[14:4]     length    8 to 1024, multiple of 8 under 8 gives 8, over 1024 gives 1024, else rounded down to a multiple of 8
-[19:16]    shift     0 to 11                  12 to 15 give 11
-[20]       half      0, 1                     as given
-[30:24]    clip      1 to 127                 0 gives 1
-[35:32]    restart   0 to 15                  as given
-=========  ========  =======================  ============================================
+=======  =======  ========================  ===========================================================================
+Bits     Field    Legal                     Value in effect
+=======  =======  ========================  ===========================================================================
+[1:0]    passes   1 to 3                    0 gives 1
+[14:4]   length   8 to 1024, multiple of 8  under 8 gives 8, over 1024 gives 1024, else rounded down to a multiple of 8
+[19:16]  shift    0 to 11                   12 to 15 give 11
+[20]     half     0, 1                      as given
+[30:24]  clip     1 to 127                  0 gives 1
+[35:32]  restart  0 to 15                   as given
+=======  =======  ========================  ===========================================================================
 
 A configuration packet is taken at any time, also between reset and the first
 start. It replaces the next configuration at once, so a later packet replaces

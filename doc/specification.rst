@@ -212,14 +212,13 @@ level.
 Memories
 ~~~~~~~~
 
-=========  ====================  =====================================  ==============
-Buffer     Macros                Organization                           BIST index
-=========  ====================  =====================================  ==============
-Vectors    16 x fakeram_256x64   2 banks x 4 rows (vector[9:8]) x 2     8b + 2r + w
-                                 words, address vector[7:0]
-R          6 x fakeram7_128x64   2 banks x 3 words, address vector[9:3] 16 + 3b + w
-Priors     12 x fakeram_256x64   4 rows x 3 words, address vector[7:0]  22 + 3r + w
-=========  ====================  =====================================  ==============
+=======  ===================  =============================================================  ===========
+Buffer   Macros               Organization                                                   BIST index
+=======  ===================  =============================================================  ===========
+Vectors  16 x fakeram_256x64  2 banks x 4 rows (vector[9:8]) x 2 words, address vector[7:0]  8b + 2r + w
+R        6 x fakeram7_128x64  2 banks x 3 words, address vector[9:3]                         16 + 3b + w
+Priors   12 x fakeram_256x64  4 rows (vector[9:8]) x 3 words, address vector[7:0]            22 + 3r + w
+=======  ===================  =============================================================  ===========
 
 Ingress writes only the loading bank and passes read only the active bank, so
 the vector and R buffers never see a read and a write on one macro. The prior
@@ -268,15 +267,17 @@ gives about 350 ps, so the loop has about 250 ps of margin for wire.
 Latency and the output queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A vector is issued at the start of a slot. Its payload is read (three cycles),
-registered in the head and enters level 7 at the next slot boundary, eight
-cycles after issue. Each stage takes two slots, so level 0 delivers its list
-136 cycles after issue, and the LLR unit writes the output queue at most eight
-cycles later. About 144 cycles of latency hold 18 vectors in flight. The
-output queue holds ``OUTPUT_DEPTH`` = 24 LLR beats, 18 plus four for short
-``llr_ready`` bursts, rounded up, and an issue spends one credit. A vector is
-issued only with a credit in hand, so backpressure never drops a vector. The
-exact latency is given by the RTL and recorded in the run records.
+The issue decision is taken in the last cycle of a slot and registered, so
+the reads leave from flops in the slot's first cycle. The payload returns
+three cycles later, is registered in the head and enters level 7 at the next
+slot boundary, eight cycles after issue. Each stage takes two slots (16
+cycles), so level 0 delivers its list 136 cycles after issue, and the LLR unit
+(latency 5) writes the output queue 141 cycles after issue. That holds 18
+vectors in flight. The output queue holds ``OUTPUT_DEPTH`` = 24 LLR beats: 18
+plus four for short ``llr_ready`` bursts is 22, rounded up to 24, which also
+covers the full credit loop of about 146 cycles (19 credits) from the issue
+decision to the credit's return. An issue spends one credit, and a vector is
+issued only with a credit in hand, so backpressure never drops a vector.
 
 A small header queue beside the output queue holds the header of each pass in
 flight. It is four deep, and issue of a pass's first vector stalls while it is
