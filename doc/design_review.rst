@@ -138,7 +138,9 @@ Second review
      - high
      - The complete header is copied into a four-deep header queue when a
        pass issues its first vector; issue stalls while it is full.
-     - ``windows`` (eight-vector windows back to back)
+     - ``windows`` starts an eight-vector window and then reloads its bank;
+       the directed case of three eight-vector windows back to back, each
+       with its own configuration, is not written yet (open)
    * - R2-5
      - The decoder and prior ingress could read the pass number in
        ``pri_tag`` differently and hang pass 2.

@@ -14,6 +14,20 @@ worst slack before repair      -327.7 ps  -423.6 ps
 utilization                    66.8%      66.7%
 =============================  =========  =========
 
+The ten worst setup endpoints of the repaired placement (``func``, slow
+corner; required, arrival and slack in ps)::
+
+  stage[5].u_stage.lane[0].u_lane.child_score[116]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  657.50  643.05   14.46 (MET)
+  stage[5].u_stage.lane[0].u_lane.child_score[119]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  659.20  643.34   15.86 (MET)
+  stage[5].u_stage.lane[0].u_lane.child_score[126]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  669.99  653.43   16.56 (MET)
+  stage[2].u_stage.lane[0].u_lane.child_score[123]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  669.21  651.41   17.79 (MET)
+  stage[4].u_stage.u_list_merge.list_tag[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  650.93  633.09   17.84 (MET)
+  stage[2].u_stage.lane[0].u_lane.child_score[86]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  664.60  646.40   18.20 (MET)
+  stage[5].u_stage.lane[0].u_lane.child_score[112]$_DFF_P_/D (SDFHx2_ASAP7_75t_L)  656.14  637.69   18.46 (MET)
+  stage[6].u_stage.decided.cancel.u_interference.base[15]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  670.25  651.79   18.47 (MET)
+  stage[5].u_stage.lane[0].u_lane.child_score[125]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  662.53  643.93   18.60 (MET)
+  stage[2].u_stage.lane[0].u_lane.child_score[88]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  664.94  646.32   18.62 (MET)
+
 The worst paths are now the lanes' score additions (``child_score``, +14.5 ps)
 and the list merge of stage 4 (``list_score`` to ``list_tag``, +17.8 ps, 15
 cells deep). The merge loop meets with the margin that DR-07 asked for.
