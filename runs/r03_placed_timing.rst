@@ -42,6 +42,9 @@ The floorplan check passed all ten items: 34 macros in their columns and
 orientations, 618 ports on their planned edges, 24 chains of 1,325 to 1,326
 flops, every scan-enable load an SE pin, routing settings M2 to M7.
 
+The power grid generator ripped up 26 vias between M2 and M5 and the M8
+straps are 0.8 um wide; the grid's drop has not been analysed.
+
 Not run: clock tree, routing, extraction and every sign-off check that needs
 them. Placement intents that the flow does not yet enforce: the ingress is not
 held to the west strip, the BIST controller not to the south band, and the
