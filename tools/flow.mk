@@ -1,4 +1,4 @@
-# Flow targets: synthesis, cell counts, layout through placement, floorplan check
+# Flow targets: synthesis, cell counts, layout through routing, floorplan check
 
 PYTHON ?= python3
 K ?= 8
@@ -18,12 +18,15 @@ RESULTS = $(FLOW_BUILD)/results
 PLACED_DEF = $(RESULTS)/placed.def
 PLACED_PICTURE = $(RESULTS)/placed.png
 PLACED_TIMING = $(RESULTS)/placed_timing.txt
+ROUTED_DEF = $(RESULTS)/routed.def
+ROUTED_PICTURE = $(RESULTS)/routed.png
+ROUTED_TIMING = $(RESULTS)/routed_timing.txt
 STAMP = $(PYTHON) tools/stamp.py
 
 # Cells barred in layout: no flop without a scan twin, and no plain flop once the swap is done
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFHQN* DFFASRHQN* DFFL* DHL* DLL*
 
-.PHONY: synth count place place-repair check-floorplan check-floorplan-bad
+.PHONY: synth count place place-repair cts route check-floorplan check-floorplan-bad
 
 # Synthesis, redone when the RTL, the SDC, the script or K change
 synth:
@@ -61,6 +64,23 @@ place-repair: place
 	rm -f $(RESULTS)/repaired_timing.txt
 	TSD_PLACED_ODB=$(ORFS_RESULTS)/3_6_place_repair_timing.odb TSD_SDC=constraints/func.sdc TSD_REPORT=$(RESULTS)/repaired_timing.txt \
 	  laypnr -exit -threads $(NUM_CORES) tools/place_report.tcl
+
+# Clock tree from the unrepaired placement, with the macro clock offset and the repair of both corners
+cts: synth
+	@mkdir -p $(RESULTS)
+	/usr/bin/time -f "cts: %e s, %M kB" $(PYTHON) tools/orfs.py cts --work $(ORFS_WORK) --netlist $(NETLIST) --cores $(NUM_CORES) --dont-use '$(LAYOUT_DONT_USE)'
+	cp $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/4_clock_tree.rpt $(RESULTS)/clock_tree.rpt
+	@grep -E "corner|hold buffers|offset" $(RESULTS)/clock_tree.rpt | grep -v "^#"
+
+# Global and detailed routing, antennas and filler cells, then the routed DEF, both corners' paths and a picture
+route: cts
+	/usr/bin/time -f "route: %e s, %M kB" $(PYTHON) tools/orfs.py route --work $(ORFS_WORK) --netlist $(NETLIST) --cores $(NUM_CORES) --dont-use '$(LAYOUT_DONT_USE)'
+	rm -f $(ROUTED_TIMING)
+	TSD_ROUTED_ODB=$(ORFS_RESULTS)/5_route.odb TSD_DEF=$(ROUTED_DEF) TSD_CORNER=slow TSD_SDC=constraints/func.sdc TSD_REPORT=$(ROUTED_TIMING) \
+	  laypnr -exit -threads $(NUM_CORES) tools/route_report.tcl
+	TSD_ROUTED_ODB=$(ORFS_RESULTS)/5_route.odb TSD_CORNER=fast TSD_SDC=constraints/func.sdc TSD_REPORT=$(ROUTED_TIMING) \
+	  laypnr -exit -threads $(NUM_CORES) tools/route_report.tcl
+	TSD_DEF=$(ROUTED_DEF) TSD_PICTURE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit tools/picture.tcl
 
 # Floorplan and scan check of the placed design
 check-floorplan:
