@@ -15,6 +15,10 @@ help:
 	@echo "make kother             the bench at K = 16 and K = 24 against their cases"
 	@echo "make xcheck             four-state runs: no control output unknown after reset"
 	@echo "make model              the model's self-checks and the cases against their generator"
+	@echo "make equivalence        equivalence of the synthesized and placed netlists with the RTL"
+	@echo "make equivalence-bad    the same on a netlist with one gate swapped, which must fail"
+	@echo "make scan-shift         shift simulation of all scan chains of the placed netlist"
+	@echo "make scan-shift-bad     the same with one chain shortened by a flop, which must fail"
 	@echo "make signoff-function   sign-off of lock, design, bench and mutants"
 	@echo "make early              sign-off's early checks on the placed DEF"
 	@echo "make ci                 everything that CI runs"
@@ -23,6 +27,10 @@ help:
 include tools/flow.mk
 
 include tools/sim.mk
+
+include tools/equivalence.mk
+
+include tools/scan.mk
 
 # Lint
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

@@ -47,12 +47,17 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TSD_ROOT)/flow/dont_use.tcl
 # Clock tree
 # The tree's step skips its own repair; the hook reads the SDC again with the tree built and repairs then.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TSD_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(TSD_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The trunk gets its own rule after repair, so the builder applies none.
+export CTS_ARGS = -max_skew 30 -max_sink_slew 60 -apply_ndr none
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TSD_ROOT)/flow/pre_global_route.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(TSD_ROOT)/flow/layer_rc.tcl

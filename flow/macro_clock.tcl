@@ -1,0 +1,317 @@
+# SRAM clock offset
+
+# Clock pins of the SRAM macros
+proc tsd_macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  return $pins
+}
+
+# Output net of a cell
+proc tsd_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Kind of a clock tree cell: buffer, inverter, gate, or empty for a sink
+proc tsd_tree_cell_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return buffer
+  }
+  if {[string match INV* $master]} {
+    return inverter
+  }
+  if {[string match ICG* $master]} {
+    return gate
+  }
+  return {}
+}
+
+# Nets of the tree ahead of every clock gate that carry the clock uninverted
+proc tsd_open_tree_nets {root} {
+  set nets {}
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {!$inverted} {
+      lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      switch -- [tsd_tree_cell_kind $inst] {
+        buffer { set next $inverted }
+        inverter { set next [expr {!$inverted}] }
+        default { continue }
+      }
+      set output [tsd_output_net $inst]
+      if {$output ne "NULL"} {
+        lappend queue [list $output $next]
+      }
+    }
+  }
+  return $nets
+}
+
+# Driver of a net as a timing pin: a cell output or the clock port
+proc tsd_net_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [$iterm getName]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [get_ports [$bterm getName]]
+  }
+  return {}
+}
+
+# Rising clock arrival at a pin in ps; max is the slow corner, min the fast one
+proc tsd_arrival {pin which} {
+  set value [get_property $pin arrival_${which}_rise]
+  if {![string is double -strict $value]} {
+    return {}
+  }
+  return $value
+}
+
+# Mean rising arrival over a list of pins
+proc tsd_mean_arrival {pins which} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set value [tsd_arrival $pin $which]
+    if {$value ne ""} {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return {}
+  }
+  return [expr {$sum / $count}]
+}
+
+# Clock pins of the registers that launch into a macro
+proc tsd_collar_clock_pins {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [get_pins [$iterm getName]]
+    }
+  }
+  set pins {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    set clock [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock]} {
+      lappend pins $clock
+    }
+  }
+  return $pins
+}
+
+# Open tree nets with their driver arrival and the box of their pins
+# The root and the upper trunk are left out: a wire out to a macro buffer there delays the whole tree.
+proc tsd_tree_candidates {root_name earliest} {
+  set root [[ord::get_db_block] findNet $root_name]
+  set candidates {}
+  foreach net [lrange [tsd_open_tree_nets $root] 1 end] {
+    set arrival [tsd_arrival [tsd_net_driver_pin $net] max]
+    if {$arrival ne "" && $arrival >= $earliest} {
+      lappend candidates [list $net $arrival [$net getTermBBox]]
+    }
+  }
+  return $candidates
+}
+
+# Distance in um from a point to a net's box
+proc tsd_box_distance {box x y} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+  set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+  return [expr {double($dx + $dy) / $unit}]
+}
+
+# Distance in um between two points
+proc tsd_distance {x1 y1 x2 y2} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double(abs($x1 - $x2) + abs($y1 - $y2)) / $unit}]
+}
+
+# Location of a net's driver
+proc tsd_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+  }
+  set box [$net getTermBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# Tree net for one macro buffer: the arrival plus the buffer and its wire closest to the aim, driver within 80 um
+# The buffer delay is base + slope * distance, fitted on the measured delays; each net takes one buffer at most.
+proc tsd_pick_tree_net {iterm candidates taken target base slope} {
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  set best_cost 1e30
+  foreach candidate $candidates {
+    lassign $candidate net arrival box
+    if {[dict exists $taken [$net getName]]} {
+      continue
+    }
+    lassign [tsd_driver_xy $net] driver_x driver_y
+    set distance [tsd_distance $driver_x $driver_y $x $y]
+    if {$distance > 80} {
+      continue
+    }
+    set cost [expr {abs($arrival + $base + $slope * $distance - $target) + 0.05 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 922 "macro_clock: no free tree net for [[$iterm getInst] getName]"
+  }
+  return $best
+}
+
+# Buffer of its own for a macro's clock pin
+# A macro pin is 25 fF, some fifty register pins' worth: hung straight on the tree it slowed the branch of its
+# own collar by up to 80 ps. Each macro gets a buffer beside the driver of its tree net, which then sees only
+# the buffer's input, and the buffer drives the wire to the macro.
+proc tsd_macro_clock_buffer {iterm index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  $buffer setPlacementStatus PLACED
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  return $buffer
+}
+
+# Least squares line through (distance, delay) pairs
+proc tsd_fit_line {pairs} {
+  set n [llength $pairs]
+  set sx 0.0
+  set sy 0.0
+  set sxx 0.0
+  set sxy 0.0
+  foreach pair $pairs {
+    lassign $pair x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    set sxx [expr {$sxx + $x * $x}]
+    set sxy [expr {$sxy + $x * $y}]
+  }
+  set denominator [expr {$n * $sxx - $sx * $sx}]
+  if {$denominator == 0} {
+    return [list [expr {$sy / $n}] 0.0]
+  }
+  set slope [expr {max(0.0, ($n * $sxy - $sx * $sy) / $denominator)}]
+  return [list [expr {($sy - $slope * $sx) / $n}] $slope]
+}
+
+# Hang each macro's clock pin, through its buffer, on the open tree net whose arrival lies the offset ahead of its collar
+# The first round assumes 20 ps of buffer and 0.3 ps/um of wire; later rounds use the fit of what was measured.
+proc tsd_hang_macro_clocks {root_name offset} {
+  set candidates [tsd_tree_candidates $root_name 150]
+  puts "macro_clock: [llength $candidates] open tree nets to hang macros on"
+  set ::tsd_macro_collar {}
+  set buffers {}
+  set index 0
+  foreach iterm [tsd_macro_clock_pins] {
+    set name [[$iterm getInst] getName]
+    set collar [tsd_collar_clock_pins [$iterm getInst]]
+    if {[tsd_mean_arrival $collar max] eq ""} {
+      utl::error FLW 921 "macro_clock: $name has no clocked collar register"
+    }
+    dict set ::tsd_macro_collar $name $collar
+    dict set buffers $name [tsd_macro_clock_buffer $iterm $index]
+    incr index
+  }
+
+  set base 20.0
+  set slope 0.3
+  foreach round {1 2 3} {
+    # Pick, place and connect
+    set taken {}
+    set chosen {}
+    foreach iterm [tsd_macro_clock_pins] {
+      set name [[$iterm getInst] getName]
+      set buffer [dict get $buffers $name]
+      set input [$buffer findITerm A]
+      set target [expr {[tsd_mean_arrival [dict get $::tsd_macro_collar $name] max] - $offset}]
+      lassign [tsd_pick_tree_net $iterm $candidates $taken $target $base $slope] net arrival distance
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      lassign [tsd_driver_xy $net] x y
+      $buffer setLocation $x $y
+      dict set taken [$net getName] 1
+      dict set chosen $name [list $net $arrival $target $distance]
+    }
+    estimate_parasitics -placement
+
+    # Measure the buffer and wire delay
+    set pairs {}
+    foreach iterm [tsd_macro_clock_pins] {
+      set name [[$iterm getInst] getName]
+      lassign [dict get $chosen $name] net arrival target distance
+      set actual [tsd_arrival [get_pins [$iterm getName]] max]
+      lappend pairs [list $distance [expr {$actual - $arrival}]]
+      puts [format "macro_clock: round %d, %s on %s, %.0f um away, at %.1f ps, aim %.1f ps" \
+        $round $name [$net getName] $distance $actual $target]
+    }
+    lassign [tsd_fit_line $pairs] base slope
+    puts [format "macro_clock: round %d, buffer delay %.1f ps + %.3f ps/um" $round $base $slope]
+  }
+}
+
+# Macro clock arrival against its collar's, at both corners
+proc tsd_report_macro_offsets {file} {
+  set report [open $file a]
+  puts $report "# SRAM clock offset: collar mean arrival minus macro arrival, ps"
+  puts $report [format "%-60s %9s %9s %9s %9s" macro slow_macro slow_offset fast_macro fast_offset]
+  set offsets {max {} min {}}
+  foreach iterm [tsd_macro_clock_pins] {
+    set name [[$iterm getInst] getName]
+    set pin [get_pins [$iterm getName]]
+    set collar [dict get $::tsd_macro_collar $name]
+    set row [list $name]
+    foreach which {max min} {
+      set macro [tsd_arrival $pin $which]
+      set offset [expr {[tsd_mean_arrival $collar $which] - $macro}]
+      dict lappend offsets $which $offset
+      lappend row $macro $offset
+    }
+    puts $report [format "%-60s %9.1f %9.1f %9.1f %9.1f" {*}$row]
+  }
+  foreach which {max min} corner {slow fast} {
+    set values [lsort -real [dict get $offsets $which]]
+    set line [format "offset at the %s corner: %.1f to %.1f ps" $corner [lindex $values 0] [lindex $values end]]
+    puts $report $line
+    puts "macro_clock: $line"
+  }
+  close $report
+}

@@ -1,0 +1,25 @@
+# Netlist of a placed DEF
+
+# Environment: TSD_DEF, TSD_NETLIST
+if {![info exists ::env(TSD_DEF)] || ![file exists $::env(TSD_DEF)]} {
+  puts "write_netlist: FAIL, no placed DEF (set TSD_DEF)"
+  exit 1
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+read_def $::env(TSD_DEF)
+
+# Netlist without the tap cells, which have no logic
+set taps {}
+foreach vt {L R SL} {
+  lappend taps TAPCELL_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $taps $::env(TSD_NETLIST)
+puts "write_netlist: wrote $::env(TSD_NETLIST)"
