@@ -138,9 +138,13 @@ Second review
      - high
      - The complete header is copied into a four-deep header queue when a
        pass issues its first vector; issue stalls while it is full.
-     - ``windows`` starts an eight-vector window and then reloads its bank;
-       the directed case of three eight-vector windows back to back, each
-       with its own configuration, is not written yet (open)
+     - ``windows``: its last three windows have eight vectors and one pass
+       each, with their own shift, half-step and clip. The third reloads the
+       bank of the first about 80 cycles before the first's header leaves the
+       output queue, with four passes in flight and three headers queued, and
+       every header and LLR is compared. Windows of more passes cannot reach
+       the hazard, because a later pass waits for the priors of the pass
+       before it.
    * - R2-5
      - The decoder and prior ingress could read the pass number in
        ``pri_tag`` differently and hang pass 2.

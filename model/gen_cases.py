@@ -124,6 +124,13 @@ def windows(case):
     case.config(2, 16, 9, 1, 80, 2)
     case.window(16, 150, aligned=True)
 
+    # windows 7 to 9: eight vectors and one pass each, so window 9 reloads the
+    # bank of window 7 before the header of window 7 leaves the output queue
+    case.config(1, 8, 7, 0, 100, 2)
+    case.window(8, 150, {4: [lambda: case.config(1, 8, 8, 1, 30, 2)]})
+    case.window(8, 150, {5: [lambda: case.config(1, 8, 9, 0, 12, 2)]})
+    case.window(8, 150)
+
 
 def framing(case):
     sigma = 150
