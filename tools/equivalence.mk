@@ -1,4 +1,4 @@
-# Equivalence of the synthesized and placed netlists with the RTL, by eqcheck
+# Equivalence of the synthesized and final netlists with the RTL, by eqcheck
 
 EQCHECK_DIR = build/eqcheck
 EQCHECK_BUDGET ?= 1800
@@ -6,9 +6,9 @@ EQCHECK = $(PYTHON) tools/eqcheck.py --threads $(NUM_CORES) --budget $(EQCHECK_B
 EQCHECK_SYNTH = $(FLOW_BUILD)/synth/k$(DESIGN_K)
 EQCHECK_REFERENCE = $(EQCHECK_DIR)/reference/reference.v
 
-.PHONY: equivalence equivalence-synth equivalence-placed equivalence-bad
+.PHONY: equivalence equivalence-synth equivalence-final equivalence-bad
 
-equivalence: equivalence-synth equivalence-placed
+equivalence: equivalence-synth equivalence-final
 
 # The synthesized netlist against synthesis's own reference
 equivalence-synth:
@@ -16,16 +16,16 @@ equivalence-synth:
 	$(EQCHECK) --name synth --reference $(EQCHECK_SYNTH)/reference.v --netlist $(EQCHECK_SYNTH)/tallapoosa_sd.v \
 	  --stages $(EQCHECK_SYNTH)/stages --work $(EQCHECK_DIR)/synth
 
-# The placed netlist in functional mode: scan_en held low, scan_out left out of both designs
-equivalence-placed:
-	@test -f $(PLACED_DEF) || { echo "equivalence-placed: FAIL, no $(PLACED_DEF); run make place"; exit 1; }
+# The final netlist in functional mode: scan_en held low, scan_out left out of both designs
+equivalence-final:
+	@test -f $(FINAL_DEF) || { echo "equivalence-final: FAIL, no $(FINAL_DEF); run make final"; exit 1; }
 	@mkdir -p $(EQCHECK_DIR)/reference
-	TSD_DEF=$(PLACED_DEF) TSD_NETLIST=$(EQCHECK_DIR)/placed.v openroad -no_init -exit scripts/write_netlist.tcl > $(EQCHECK_DIR)/placed_netlist.log 2>&1 \
-	  || { tail -5 $(EQCHECK_DIR)/placed_netlist.log; exit 1; }
+	TSD_DEF=$(FINAL_DEF) TSD_NETLIST=$(EQCHECK_DIR)/final.v openroad -no_init -exit scripts/write_netlist.tcl > $(EQCHECK_DIR)/final_netlist.log 2>&1 \
+	  || { tail -5 $(EQCHECK_DIR)/final_netlist.log; exit 1; }
 	gatesyn tools/eqcheck_reference.tcl $(DESIGN_K) $(EQCHECK_REFERENCE) $(RTL_FILES) > $(EQCHECK_DIR)/reference/reference.log 2>&1 \
 	  || { tail -5 $(EQCHECK_DIR)/reference/reference.log; exit 1; }
-	$(EQCHECK) --name placed --reference $(EQCHECK_REFERENCE) --netlist $(EQCHECK_DIR)/placed.v \
-	  --stages $(EQCHECK_SYNTH)/stages --work $(EQCHECK_DIR)/placed --constant scan_en=0 --drop-output scan_out
+	$(EQCHECK) --name final --reference $(EQCHECK_REFERENCE) --netlist $(EQCHECK_DIR)/final.v \
+	  --stages $(EQCHECK_SYNTH)/stages --work $(EQCHECK_DIR)/final --constant scan_en=0 --drop-output scan_out
 
 # The synthesized netlist with one XOR gate made an XNOR, which must be found unequal (exit 1)
 equivalence-bad:

@@ -21,12 +21,15 @@ PLACED_TIMING = $(RESULTS)/placed_timing.txt
 ROUTED_DEF = $(RESULTS)/routed.def
 ROUTED_PICTURE = $(RESULTS)/routed.png
 ROUTED_TIMING = $(RESULTS)/routed_timing.txt
+FINAL_ODB = $(RESULTS)/final.odb
+FINAL_DEF = $(RESULTS)/final.def
+FINAL_GDS = $(RESULTS)/final.gds
 STAMP = $(PYTHON) tools/stamp.py
 
 # Cells barred in layout: no flop without a scan twin, and no plain flop once the swap is done
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFHQN* DFFASRHQN* DFFL* DHL* DLL*
 
-.PHONY: synth count place place-repair cts route check-floorplan check-floorplan-bad
+.PHONY: synth count place place-repair cts route final check-floorplan check-floorplan-bad
 
 # Synthesis, redone when the RTL, the SDC, the script or K change
 synth:
@@ -72,15 +75,29 @@ cts: synth
 	cp $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/4_clock_tree.rpt $(RESULTS)/clock_tree.rpt
 	@grep -E "corner|hold buffers|offset" $(RESULTS)/clock_tree.rpt | grep -v "^#"
 
-# Global and detailed routing, antennas and filler cells, then the routed DEF, both corners' paths and a picture
+# Global and detailed routing, antennas, the ECO and filler cells, then the routed DEF, every mode's paths at both corners and a picture
 route: cts
 	/usr/bin/time -f "route: %e s, %M kB" $(PYTHON) tools/orfs.py route --work $(ORFS_WORK) --netlist $(NETLIST) --cores $(NUM_CORES) --dont-use '$(LAYOUT_DONT_USE)'
-	rm -f $(ROUTED_TIMING)
-	TSD_ROUTED_ODB=$(ORFS_RESULTS)/5_route.odb TSD_DEF=$(ROUTED_DEF) TSD_CORNER=slow TSD_SDC=constraints/func.sdc TSD_REPORT=$(ROUTED_TIMING) \
-	  laypnr -exit -threads $(NUM_CORES) tools/route_report.tcl
-	TSD_ROUTED_ODB=$(ORFS_RESULTS)/5_route.odb TSD_CORNER=fast TSD_SDC=constraints/func.sdc TSD_REPORT=$(ROUTED_TIMING) \
-	  laypnr -exit -threads $(NUM_CORES) tools/route_report.tcl
+	rm -f $(ROUTED_TIMING) $(RESULTS)/routed.spef
+	cp $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/5_3_eco.rpt $(RESULTS)/eco.rpt
+	@for mode in func bist shift; do \
+	  for corner in slow fast; do \
+	    env TSD_ROUTED_ODB=$(ORFS_RESULTS)/5_route.odb TSD_CORNER=$$corner TSD_SDC=constraints/$$mode.sdc TSD_SPEF=$(RESULTS)/routed.spef \
+	      TSD_REPORT=$(ROUTED_TIMING) $$([ $$mode$$corner = funcslow ] && echo TSD_DEF=$(ROUTED_DEF)) \
+	      laypnr -exit -threads $(NUM_CORES) tools/route_report.tcl > $(RESULTS)/route_report_$${mode}_$${corner}.log 2>&1 \
+	      || { tail -5 $(RESULTS)/route_report_$${mode}_$${corner}.log; exit 1; }; \
+	    grep "^route_report: [a-z]* [a-z]*.sdc" $(RESULTS)/route_report_$${mode}_$${corner}.log; \
+	  done; \
+	done
 	TSD_DEF=$(ROUTED_DEF) TSD_PICTURE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit tools/picture.tcl
+
+# Final report, GDS merge and the hand-off database
+final: route
+	/usr/bin/time -f "final: %e s, %M kB" $(PYTHON) tools/orfs.py finish --work $(ORFS_WORK) --netlist $(NETLIST) --cores $(NUM_CORES) --dont-use '$(LAYOUT_DONT_USE)'
+	cmp -s $(ORFS_RESULTS)/6_final.odb $(FINAL_ODB) || cp $(ORFS_RESULTS)/6_final.odb $(FINAL_ODB)
+	cmp -s $(ORFS_RESULTS)/6_final.def $(FINAL_DEF) || cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
+	cmp -s $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS) || cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	@ls -l $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS)
 
 # Floorplan and scan check of the placed design
 check-floorplan:

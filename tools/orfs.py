@@ -21,7 +21,7 @@ STAGES = [
                            "flow/macro_place.tcl", "flow/tapcell.tcl", "flow/pdn.tcl"]),
     ("place", ["3_"], ["flow/scan_stitch.tcl"]),
     ("cts", ["4_"], ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/macro_clock.tcl"]),
-    ("route", ["5_"], ["flow/pre_global_route.tcl"]),
+    ("route", ["5_"], ["flow/pre_global_route.tcl", "flow/eco.tcl"]),
     ("finish", ["6_"], ["flow/layer_rc.tcl"]),
 ]
 

@@ -29,14 +29,35 @@ if {[info exists ::env(TSD_DEF)]} {
   write_def $::env(TSD_DEF)
   puts "route_report: wrote $::env(TSD_DEF)"
 }
+source $platform/setRC.tcl
+
+# Extract the routed wires once, and read them before the SDC
+# The port budgets pick the register at the mean clock arrival when the SDC is read, so the wires must be there.
+set spef $::env(TSD_SPEF)
+if {![file exists $spef]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  puts "route_report: extracted the routed wires into $spef"
+}
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(TSD_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-puts "route_report: extracted the routed wires at $corner"
+# Constraint gaps: unconstrained endpoints by name, and every other warning of check_setup
+check_setup -verbose > $::env(TSD_REPORT).check
+set fid [open $::env(TSD_REPORT).check]
+set check_lines [split [read $fid] "\n"]
+close $fid
+file delete $::env(TSD_REPORT).check
+set warnings {}
+foreach line $check_lines {
+  if {[regexp {^Warning: (.*)$} $line -> text]} {
+    lappend warnings [list $text {}]
+  } elseif {[llength $warnings] && [regexp {^\s+(\S+)$} $line -> name]} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list $name]]
+  }
+}
 
 # Reports
 set sdc [file tail $::env(TSD_SDC)]
@@ -48,6 +69,10 @@ puts $report "# Routed design at the $corner corner, $sdc, extracted wires, prop
 puts $report "worst setup slack $setup ps"
 puts $report "worst hold slack $hold ps"
 puts $report "total negative setup slack $total ps"
+puts $report "check_setup warnings [llength $warnings]"
+foreach warning $warnings {
+  puts $report "check_setup: [lindex $warning 0] [join [lindex $warning 1]]"
+}
 close $report
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(TSD_REPORT)
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(TSD_REPORT)
