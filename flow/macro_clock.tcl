@@ -162,20 +162,20 @@ proc tsd_driver_xy {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# Tree net for one macro buffer: the arrival plus the buffer and its wire closest to the aim, driver within 80 um
-# The buffer delay is base + slope * distance, fitted on the measured delays; each net takes one buffer at most.
+# Tree net for one macro buffer: the arrival plus the buffers and their wire closest to the aim, driver within 300 um
+# The buffer delay is base + slope * distance, fitted on the measured delays; each net takes three tap buffers at most.
 proc tsd_pick_tree_net {iterm candidates taken target base slope} {
   lassign [$iterm getAvgXY] found x y
   set best {}
   set best_cost 1e30
   foreach candidate $candidates {
     lassign $candidate net arrival box
-    if {[dict exists $taken [$net getName]]} {
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 3} {
       continue
     }
     lassign [tsd_driver_xy $net] driver_x driver_y
     set distance [tsd_distance $driver_x $driver_y $x $y]
-    if {$distance > 80} {
+    if {$distance > 300} {
       continue
     }
     set cost [expr {abs($arrival + $base + $slope * $distance - $target) + 0.05 * $distance}]
@@ -190,23 +190,31 @@ proc tsd_pick_tree_net {iterm candidates taken target base slope} {
   return $best
 }
 
-# Buffer of its own for a macro's clock pin
+# Two buffers of its own for a macro's clock pin
 # A macro pin is 25 fF, some fifty register pins' worth: hung straight on the tree it slowed the branch of its
-# own collar by up to 80 ps. Each macro gets a buffer beside the driver of its tree net, which then sees only
-# the buffer's input, and the buffer drives the wire to the macro.
+# own collar by up to 80 ps, and one buffer at the tree driving a long wire to the pin cost 0.75 ps/um. A tap
+# buffer beside the driver of the tree net keeps the tree's load to one input pin, and a drive buffer beside
+# the macro sees only the wire; the tap buffer is returned.
 proc tsd_macro_clock_buffer {iterm index} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-  set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] macro_clock_tap_$index]
+  set drive [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] macro_clock_drive_$index]
+  set feed [odb::dbNet_create $block macro_clock_feed_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
+  $feed setSigType CLOCK
   $net setSigType CLOCK
-  $buffer setPlacementStatus PLACED
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
-  [$buffer findITerm Y] connect $net
+  [$tap findITerm Y] connect $feed
+  [$drive findITerm A] connect $feed
+  [$drive findITerm Y] connect $net
   $iterm connect $net
-  return $buffer
+  lassign [$iterm getAvgXY] found x y
+  $drive setLocation $x $y
+  $drive setPlacementStatus PLACED
+  $tap setPlacementStatus PLACED
+  return $tap
 }
 
 # Least squares line through (distance, delay) pairs
@@ -232,9 +240,9 @@ proc tsd_fit_line {pairs} {
 }
 
 # Hang each macro's clock pin, through its buffer, on the open tree net whose arrival lies the offset ahead of its collar
-# The first round assumes 20 ps of buffer and 0.3 ps/um of wire; later rounds use the fit of what was measured.
+# The first round assumes 45 ps of buffers and 0.25 ps/um of wire; later rounds use the fit of what was measured.
 proc tsd_hang_macro_clocks {root_name offset} {
-  set candidates [tsd_tree_candidates $root_name 150]
+  set candidates [tsd_tree_candidates $root_name 100]
   puts "macro_clock: [llength $candidates] open tree nets to hang macros on"
   set ::tsd_macro_collar {}
   set buffers {}
@@ -250,9 +258,9 @@ proc tsd_hang_macro_clocks {root_name offset} {
     incr index
   }
 
-  set base 20.0
-  set slope 0.3
-  foreach round {1 2 3} {
+  set base 45.0
+  set slope 0.25
+  foreach round {1 2 3 4} {
     # Pick, place and connect
     set taken {}
     set chosen {}
@@ -268,7 +276,7 @@ proc tsd_hang_macro_clocks {root_name offset} {
       $input connect $net
       lassign [tsd_driver_xy $net] x y
       $buffer setLocation $x $y
-      dict set taken [$net getName] 1
+      dict incr taken [$net getName]
       dict set chosen $name [list $net $arrival $target $distance]
     }
     estimate_parasitics -placement

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   lassign $slot column row orientation
   set height [expr {double([$master getHeight]) / $unit}]
   set x [expr {$core_lx + [plan_column_x $column]}]
-  set y [expr {$core_ly + $::plan(south_band) + $row * $height}]
+  set y [expr {$core_ly + [plan_macro_y $row $height]}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus LOCKED
   odb::dbBox_create $inst $halo $halo $halo $halo

@@ -7,7 +7,7 @@ foreach {net pattern kind} {VDD {^VDD$} -power VSS {^VSS$} -ground} {
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails, M5 and M6 straps, M8 and M9 mesh; the block's supply pins are the M9 straps
+# Core grid: rails, M5 and M6 straps, M7 straps under the M8 and M9 mesh; the block's supply pins are the M9 straps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 foreach layer {M1 M2} {
   add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
@@ -15,8 +15,10 @@ foreach layer {M1 M2} {
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M8 straps lie in the middle of the gaps between the M6 pairs; at 1.6 um they came close enough to
-# the next M6 strap to block its stack up to M9, so they are 0.8 um and M9 carries the width.
+# The M8 straps lie in the middle of the gaps between the M6 pairs, and M9 carries the width.
+# Each M9 pair has an M7 pair beneath it, 0.544 um wide: a via stack from M6 straight to M9 left M7 pads
+# as wide as the M9 strap, over the deck's 0.64 um limit for M7.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 4.6 -pitch 21.6 -offset 3.149
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
@@ -25,10 +27,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 to the mesh by via stacks
-# M6 and M8 both run east-west, so the stacks land on the M9 straps that cross M6.
-# pdngen's default cut arrays break the V6 spacing rule (78 nm needed) and merge the V8 cuts (114 nm needed).
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# M6 to the mesh through the M7 straps
+# pdngen's default cut arrays put V6 cuts 34 nm apart (45 nm needed) and merge the V8 cuts (114 nm needed).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids

@@ -5,6 +5,13 @@ set ::plan(utilization) 66.0
 set ::plan(utilization_tolerance) 3.0
 set ::plan(chains) 24
 set ::plan(chain_spread) 0.05
+set ::plan(slvt_share) 35.0
+
+# Clock tree, in ps at the slow and fast corners
+set ::plan(insertion_max) {slow 400 fast 250}
+set ::plan(skew_max) {slow 80 fast 50}
+set ::plan(macro_offset_min) 30
+set ::plan(macro_offset_max) 90
 set ::plan(min_routing_layer) M2
 set ::plan(max_routing_layer) M7
 
@@ -15,6 +22,8 @@ set ::plan(pair_gap) 2.0
 set ::plan(south_band) 20.0
 set ::plan(macro_width) 16.72
 set ::plan(halo) 2.0
+# Gap between stacked macros, 16 rows: abutted, their pin edges left M4 shorts and spacing faults
+set ::plan(stack_gap) 4.32
 set ::plan(column_tolerance) 0.5
 
 # Macro columns, west to east: instance pattern, orientation
@@ -60,6 +69,11 @@ proc plan_column_x {column} {
   return $x
 }
 
+# South edge of a macro in its column slot, from the core's south edge
+proc plan_macro_y {row height} {
+  expr {$::plan(south_band) + $row * ($height + $::plan(stack_gap))}
+}
+
 # East edge of the macro columns, from the core's west edge
 proc plan_macro_east {} {
   expr {[plan_column_x 7] + $::plan(macro_width)}
@@ -68,8 +82,8 @@ proc plan_macro_east {} {
 # Pins by edge, in the team's order: port name, the shares of the edge where the group starts and ends, and a layer of its own
 set ::plan(pins) {
   north {
-    {clk 0.700 0.700}
-    {rst_n 0.715 0.715}
+    {clk 0.600 0.600}
+    {rst_n 0.615 0.615}
   }
   west {
     {qr_ready 0.090 0.090}

@@ -52,7 +52,7 @@ set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
-  if {$type in {CORE_SPACER CORE_ANTENNACELL}} {
+  if {$type in {CORE_SPACER CORE_ANTENNACELL} || [regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($unit * $unit)}]
@@ -105,12 +105,17 @@ foreach inst $macros {
   if {abs($x - $planned) > $::plan(column_tolerance)} {
     lappend misplaced [format "%s at x %.2f, column %d at %.2f" $name $x $column $planned]
   }
+  set y [expr {([lindex [$inst getLocation] 1] - [$core yMin]) / $unit}]
+  set planned_y [plan_macro_y $row [expr {double([[$inst getMaster] getHeight]) / $unit}]]
+  if {abs($y - $planned_y) > $::plan(column_tolerance)} {
+    lappend misplaced [format "%s at y %.2f, slot %d at %.2f" $name $y $row $planned_y]
+  }
   if {[$inst getOrient] ne $orientation} {
     lappend misplaced "$name is [$inst getOrient], not $orientation"
   }
 }
 item macros [expr {![llength $misplaced]}] \
-  [expr {[llength $misplaced] ? "[llength $misplaced] faults: [lindex $misplaced 0]" : "[llength $macros] macros in their columns and orientations"}]
+  [expr {[llength $misplaced] ? "[llength $misplaced] faults: [lindex $misplaced 0]" : "[llength $macros] macros in their columns, slots and orientations"}]
 
 # Pins on their planned edges
 set wrong {}
@@ -307,6 +312,54 @@ if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL"} {
 }
 item scan-enable [expr {$enables >= $flop_count && ![llength $foreign]}] \
   "$enables SE pins[expr {[llength $foreign] ? ", also [llength $foreign] other loads such as [lindex $foreign 0]" : " and nothing else behind scan_en"}]"
+
+# Threshold mix: SLVT cells among the logic cells
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr logic
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$logic ? 100.0 * $slvt / $logic : 100.0}]
+item slvt-share [expr {$logic > 0 && $share <= $::plan(slvt_share)}] \
+  [format "%d of %d logic cells, %.1f%% (at most %.0f%%)" $slvt $logic $share $::plan(slvt_share)]
+
+# Routed design: supplies and wires
+if {[info exists ::env(TSD_ROUTED)] && $::env(TSD_ROUTED)} {
+  set loose {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL" || ![[$iterm getNet] isSpecial])} {
+        lappend loose "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  item supplies [expr {![llength $loose]}] \
+    [expr {[llength $loose] ? "[llength $loose] supply pins unconnected, such as [lindex $loose 0]" : "every supply pin on its supply net"}]
+  set unrouted {}
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [plain [$net getName]]
+    } else {
+      incr routed
+    }
+  }
+  item routed-nets [expr {![llength $unrouted]}] \
+    [expr {[llength $unrouted] ? "[llength $unrouted] nets without wires, such as [lindex $unrouted 0]" : "$routed signal nets routed"}]
+}
 
 # Verdict
 if {$failures} {

@@ -1,8 +1,8 @@
-# Netlist of a placed DEF
+# Netlist of a layout DEF
 
 # Environment: TSD_DEF, TSD_NETLIST
 if {![info exists ::env(TSD_DEF)] || ![file exists $::env(TSD_DEF)]} {
-  puts "write_netlist: FAIL, no placed DEF (set TSD_DEF)"
+  puts "write_netlist: FAIL, no DEF (set TSD_DEF)"
   exit 1
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -16,10 +16,14 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(TSD_DEF)
 
-# Netlist without the tap cells, which have no logic
-set taps {}
-foreach vt {L R SL} {
-  lappend taps TAPCELL_ASAP7_75t_$vt
+# Netlist without the tap, filler and decap cells, which have no logic
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
 }
-write_verilog -remove_cells $taps $::env(TSD_NETLIST)
+write_verilog -remove_cells $physical $::env(TSD_NETLIST)
 puts "write_netlist: wrote $::env(TSD_NETLIST)"

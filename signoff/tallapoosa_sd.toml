@@ -6,7 +6,7 @@ patience = 3
 
 [files]
 synth = "build/flow/results/synth.v"
-def = "build/flow/results/placed.def"
+def = "build/flow/results/final.def"
 gds = "build/flow/results/final.gds"
 
 # modes
@@ -35,7 +35,7 @@ model = ["tb/models/tsd_fault_pkg.sv", "tb/models/fakeram7_128x64.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "bist"]
 reason = "block reset from outside, two-flop synchronizer u_reset_sync"
 
 [[crossing]]
@@ -43,12 +43,28 @@ scheme = "synchroniser"
 from = ["bist_start"]
 reason = "BIST start pin from the test controller, two-flop synchronizer u_bist_start_sync"
 
+# reserved bits of the QR beat
+[[allow]]
+what = "unread_input"
+names = ["qr_data[112]", "qr_data[113]", "qr_data[114]", "qr_data[115]", "qr_data[116]", "qr_data[117]",
+         "qr_data[118]", "qr_data[119]", "qr_data[120]", "qr_data[121]", "qr_data[122]", "qr_data[123]"]
+reason = "qr_data[123:112] is used by no beat type; the interface reserves these bits and the block ignores them"
+
 # scan added by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
+
+# registers that synthesis or the layout's repair changed
+[[retimed]]
+registers = ["stage[*].u_stage.decided.cancel.u_interference.*"]
+reason = "synthesis joins each lane's negate flags for odd and even terms, which are complements, so base and held_negate match no RTL register one to one; make equivalence proves the synthesized netlist equal to the RTL"
+
+[[retimed]]
+registers = ["stage[*].u_stage.lane[*].u_lane.distance_residual*"]
+reason = "timing repair in the layout copies distance_residual registers to split their load; the equiv check proves the final netlist equal to the synthesized one"
 
 # budgets of the test and BIST pins, and the functional ports in shift
 [[timing.port]]
