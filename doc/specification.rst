@@ -310,30 +310,85 @@ Floorplan and clocking
 ----------------------
 
 The outline is 3:2, wide east-west, sized for 66% utilization (standard
-cells, taps and macros over the core). At K = 8 the plan estimated about
-14,000 um2 of standard cells and 21,830 um2 of macros (28 x 702.24 and
-6 x 361.15), so a core of about 54,000 um2, about 285 x 190 um. The first
-placement corrects these numbers, and the outline is fixed at RTL freeze.
+cells, taps and macros over the core, fillers and decaps aside). The plan
+estimated about 14,000 um2 of standard cells at K = 8; the routed design
+of run R05 holds 23,600 um2 of them (scan flops, the clock tree, about 10,000 hold
+buffers and repair buffers included) beside 21,830 um2 of macros (28 x 702.24
+and 6 x 361.15). At RTL freeze the routed design of run R06 held 45,456 um2 of
+cells, taps and macros, which sets the frozen outline:
+
+=================  ===========================  ==========
+Item               Size                         Area
+=================  ===========================  ==========
+Core               321.57 x 214.38 um           68,938 um2
+Die                325.89 x 218.70 um           71,272 um2
+Core margin        2.16 um on every side
+=================  ===========================  ==========
+
+The core is 794 rows of 0.27 um and a whole number of 0.054 um sites wide.
+The outline does not change after RTL freeze.
 
 The macros stand in eight columns of four (the R buffer's six in one column)
-in the west 65% of the core, as four pairs. In each pair the west column is
+in the west of the core, as four pairs. In each pair the west column is
 mirrored (MY) and the east column is R0, so both pin edges face a central
-channel of about 10 um that holds their collars. From west to east the pairs
-are vector bank 0, vector bank 1, the R buffer with prior word 0, and prior
-words 1 and 2. A 10 um strip along the west edge holds the ingress beside the
-``qr_`` pins. ``tsd_head`` stands against the east face of the macro region,
-the eight stages run east from it in order, and the LLR unit and output queue
-sit on the east edge next to the ``llr_`` pins, with the ``pri_`` pins beside
-them. The BIST controller sits south of the macro columns under the test pins.
+channel of 10 um that holds their collars. From west to east the pairs are
+vector bank 0, vector bank 1, the R buffer with prior word 0, and prior words
+1 and 2. Stacked macros stand 4.32 um (16 rows) apart, because macros that
+abut leave no room for the router at their pin edges. The macro columns start
+20 um above the core's south edge, a band that holds the BIST controller
+under the test pins. A 10 um strip along the west edge is left for the
+ingress beside the ``qr_`` pins. ``tsd_head`` stands against the east face of
+the macro region, the eight stages run east from it, and the LLR unit and
+output queue sit on the east edge next to the ``llr_`` pins, with the ``pri_``
+pins beside them. The placer keeps these units near their pins and
+neighbours by their connections alone; no region holds them.
 
-Power uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh joined to
-M6 by via stacks, with M5 straps over each macro column tied to the macros' M4
-supply pins. The block's supply pins are its M9 straps. Signals route on M2 to
-M7. Static IR drop is at most 3% per rail.
+Power uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and a mesh of
+M8 (east-west) and M9 (north-south) straps at 21.6 um. Under each M9 pair
+stands an M7 pair 0.544 um wide, and M6 joins the mesh through it, because a
+via stack from M6 straight to M9 leaves M7 pads wider than the 0.64 um that
+the rules allow. M5 straps over each macro column cross the macros' M4
+supply pins. The block's supply pins are its M9 straps. Signals route on M2
+to M7. Static IR drop is at most 3% per rail.
 
-``clk`` enters on the north edge at the west end of the stage region. The tree
-is built with a skew bound and clock wires on M5 to M7. The macro clock pins
-are taken off before the tree and hung on the register tree about 60 ps ahead
-of their collar flops, so the macros' 50 ps input hold is met by the clock
-offset and not by delay buffers. The read path (218 ps clock-to-output plus
-the 10% derate) has room for that offset.
+``clk`` enters on the north edge at the west end of the stage region (60% of
+the edge from the west). The tree is built with a skew bound of 30 ps and a
+sink slew of 60 ps, on M5 to M7, and its trunk nets get double width and
+spacing. The macro clock pins are taken off before the tree and hung on the
+register tree about 60 ps ahead of their collar flops, so the macros' 50 ps
+input hold is met by the clock offset and not by delay buffers. Each macro
+clock has two buffers of its own: a tap beside the driver of an early tree
+net, so the tree sees one input pin, and a driver beside the macro for its
+25 fF pin. The read path (218 ps clock-to-output plus the 10% derate) has
+room for that offset.
+
+Own layout checks
+-----------------
+
+The sign-off command does not measure these targets, so the project's own
+scripts do, on the final DEF with the extracted wires. Each fails on a bad
+input (``make help`` lists the targets).
+
+=========================  ==============================================
+Item                       Limit
+=========================  ==============================================
+Utilization                66%, within 3 points
+Outline                    3:2 within 2%
+SLVT share                 at most 35% of the logic cells
+Scan chains                24, lengths within 5%, every scan flop chained
+Clock insertion delay      at most 400 ps at SS and 250 ps at FF
+Clock skew                 at most 80 ps at SS and 50 ps at FF, over the
+                           register clock pins (macros and clock gates
+                           aside)
+Macro clock offset         30 to 90 ps ahead of the collar at SS
+Pins and macros            every port on its planned edge, every macro in
+                           its column, slot and orientation
+Routed design              every signal net routed, every supply pin
+                           connected, no router DRC violation
+=========================  ==============================================
+
+The skew bound allows the builder's 30 ps and what legalizing, routing and
+the repair of both corners add to it. The lower bound of the macro offset
+keeps the macros' input hold without delay buffers. The upper bound keeps the
+offset near the plan's figure; the collar's write paths have over 500 ps to
+spare, so timing alone sets no upper bound.

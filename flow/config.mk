@@ -22,10 +22,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
-# Core of 312.876 x 208.44 um (3:2) for 43,000 um2 of cells, taps and macros at 66%: at K=8 synthesis gives
-# 18,600 um2 of cells, the scan swap adds 2,300 and the macros take 21,800. A margin of 2.16 um to the die.
-export DIE_AREA = 0 0 317.196 212.76
-export CORE_AREA = 2.16 2.16 315.036 210.6
+# Outline frozen at RTL freeze: the routed design of run R06 holds 45,456 um2 of cells, taps and macros, which
+# at 66% need 68,873 um2 of core; at 3:2 on the row and site grid that is 321.57 x 214.38 um (794 rows).
+# A margin of 2.16 um to the die.
+export DIE_AREA = 0 0 325.89 218.70
+export CORE_AREA = 2.16 2.16 323.73 216.54
 export PRE_FLOORPLAN_TCL = $(TSD_ROOT)/flow/dont_use.tcl
 export FOOTPRINT_TCL = $(TSD_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(TSD_ROOT)/flow/scan_swap.tcl
@@ -58,6 +59,10 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TSD_ROOT)/flow/pre_global_route.tcl
+
+# ECO
+# The last hold and setup misses are repaired on the extracted routed wires, ahead of the filler cells.
+export PRE_FILLCELL_TCL = $(TSD_ROOT)/flow/eco.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(TSD_ROOT)/flow/layer_rc.tcl

@@ -67,7 +67,11 @@ item utilization [expr {abs($utilization - $::plan(utilization)) <= $::plan(util
 
 # Outline: 3:2, wide east-west
 set ratio [expr {double([$core dx]) / [$core dy]}]
-item outline [expr {abs($ratio - 1.5) <= 0.02}] [format "core %.2f x %.2f um, %.3f:1" [expr {[$core dx] / $unit}] [expr {[$core dy] / $unit}] $ratio]
+lassign $::plan(core) frozen_width frozen_height
+set width [expr {[$core dx] / $unit}]
+set height [expr {[$core dy] / $unit}]
+item outline [expr {abs($ratio - 1.5) <= 0.02 && abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
+  [format "core %.2f x %.2f um, %.3f:1 (frozen %.2f x %.2f um)" $width $height $ratio $frozen_width $frozen_height]
 
 # Halos and keep-outs
 set without {}
