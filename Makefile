@@ -8,7 +8,15 @@ help:
 	@echo "make count K=16         cells and flops at one K"
 	@echo "make place              layout through detailed placement, DEF, paths and picture"
 	@echo "make place-repair       timing repair of the placed design, and its paths"
+	@echo "make cts                clock tree, macro clock offset and repair"
+	@echo "make route              routing, ECO and fill, every mode's paths at both corners"
+	@echo "make final              final report, GDS and the final DEF"
 	@echo "make check-floorplan    floorplan and scan check of the placed design"
+	@echo "make check-layout       the same check on the final DEF, with SLVT share, supplies and routed nets"
+	@echo "make check-clock        skew, insertion delay and macro clock offset of the final DEF"
+	@echo "make check-clock-bad    the same on the placed DEF, which has no tree and must fail"
+	@echo "make routed-gate        routed slack of every mode, constraint gaps and router DRC"
+	@echo "make routed-gate-bad    the same on a report with one hold miss, which must fail"
 	@echo "make check-floorplan-bad  the same check on a DEF with a flipped macro, which must fail"
 	@echo "make lint               lint of the RTL at K = 8, 16 and 24"
 	@echo "make bench              the bench's ten runs in Verilator"
@@ -19,7 +27,7 @@ help:
 	@echo "make equivalence-bad    the same on a netlist with one gate swapped, which must fail"
 	@echo "make scan-shift         shift simulation of all scan chains of the placed netlist"
 	@echo "make scan-shift-bad     the same with one chain shortened by a flop, which must fail"
-	@echo "make signoff-function   sign-off of lock, design, bench and mutants"
+	@echo "make signoff-function   sign-off of lock, design, bench, mutants and coverage"
 	@echo "make early              sign-off's early checks on the placed DEF"
 	@echo "make ci                 everything that CI runs"
 
@@ -94,7 +102,7 @@ SIGNOFF_CONFIG = signoff/tallapoosa_sd.toml
 
 .PHONY: signoff-function early ci tools-check
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(NUM_CORES) --out build/signoff/early
@@ -102,6 +110,46 @@ early: place
 tools-check:
 	@$(PYTHON) tools/check_tools.py
 
+# Layout checks of the final design
+ROUTED_SPEF = $(RESULTS)/routed.spef
+DRC_REPORTS = $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/5_route_drc.rpt
+
+.PHONY: check-layout check-clock check-clock-bad routed-gate routed-gate-bad
+check-layout:
+	TSD_DEF=$(FINAL_DEF) TSD_ROUTED=1 openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-clock:
+	@for corner in slow fast; do \
+	  TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_CORNER=$$corner openroad -no_init -exit scripts/check_clock.tcl \
+	    > $(RESULTS)/check_clock_$$corner.txt 2>&1; status=$$?; \
+	  grep -E "PASS  |FAIL  |check_clock:" $(RESULTS)/check_clock_$$corner.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-clock-bad:
+	@TSD_DEF=$(PLACED_DEF) TSD_SPEF=none TSD_CORNER=slow openroad -no_init -exit scripts/check_clock.tcl > $(RESULTS)/check_clock_bad.txt 2>&1; \
+	status=$$?; grep -E "PASS  |FAIL  |check_clock:" $(RESULTS)/check_clock_bad.txt; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  tree" $(RESULTS)/check_clock_bad.txt; then \
+	  echo "check-clock-bad: PASS, the check refused the placed design, which has no clock tree"; \
+	else \
+	  echo "check-clock-bad: FAIL, the check did not refuse the design without a tree"; exit 1; \
+	fi
+
+routed-gate:
+	$(PYTHON) scripts/routed_gate.py $(ROUTED_TIMING) $(DRC_REPORTS) \
+	  $$(grep -q "nothing repaired" $(RESULTS)/eco.rpt || echo $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/5_3_eco_drc.rpt)
+
+routed-gate-bad:
+	@sed '0,/^worst hold slack .* ps$$/s//worst hold slack -5.0 ps/' $(ROUTED_TIMING) > $(RESULTS)/routed_timing_bad.txt
+	@$(PYTHON) scripts/routed_gate.py $(RESULTS)/routed_timing_bad.txt $(DRC_REPORTS) > $(RESULTS)/routed_gate_bad.txt; \
+	status=$$?; grep -E "FAIL|routed_gate:" $(RESULTS)/routed_gate_bad.txt; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  hold/func/slow" $(RESULTS)/routed_gate_bad.txt; then \
+	  echo "routed-gate-bad: PASS, the gate refused a hold miss that signoff/pending does not list"; \
+	else \
+	  echo "routed-gate-bad: FAIL, the gate let the hold miss through"; exit 1; \
+	fi
+
 # Everything that CI runs, cheapest first
-ci: lint model signoff-function kother xcheck place-repair check-floorplan early
-	$(PYTHON) scripts/placed_slack.py $(RESULTS)/repaired_timing.txt
+ci: tools-check lint model signoff-function kother xcheck place check-floorplan early final check-layout routed-gate \
+  routed-gate-bad check-clock equivalence scan-shift
+	@echo "ci: PASS"
