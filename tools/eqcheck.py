@@ -50,7 +50,7 @@ def drop_output(source, target, port):
         out.write(header + body)
 
 
-def write_job(path, reference, netlist, stages, constants, threads, budget):
+def write_job(path, reference, netlist, stages, constants, resets, reset_cycles, threads, budget):
     quoted = ", ".join(f"'{file}'" for file in liberty_files())
     lines = [
         "input_paths:",
@@ -73,6 +73,9 @@ def write_job(path, reference, netlist, stages, constants, threads, budget):
     ]
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants) + "}")
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets) + "}")
+        lines.append(f"reset_cycles: {reset_cycles}")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -86,6 +89,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1, an input held")
     parser.add_argument("--drop-output", help="an output that the reference lacks")
+    parser.add_argument("--reset", action="append", default=[], help="NAME=0|1, a reset input and its active level")
+    parser.add_argument("--reset-cycles", type=int, default=8, help="cycles for which the reset is held")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
     arguments = parser.parse_args()
@@ -104,8 +109,9 @@ def main():
     else:
         link(arguments.netlist, netlist)
     constants = [tuple(item.split("=", 1)) for item in arguments.constant]
+    resets = [tuple(item.split("=", 1)) for item in arguments.reset]
     write_job(os.path.join(work, "job.yaml"), "in/reference.v", "in/netlist.v", "in/stages",
-              constants, arguments.threads, arguments.budget)
+              constants, resets, arguments.reset_cycles, arguments.threads, arguments.budget)
 
     # Run the check
     print(f"eqcheck {arguments.name}: {arguments.netlist} against {arguments.reference}, "

@@ -17,6 +17,8 @@ equivalence-synth:
 	  --stages $(EQCHECK_SYNTH)/stages --work $(EQCHECK_DIR)/synth
 
 # The final netlist in functional mode: scan_en held low, scan_out left out of both designs
+# Without the reset the prover found no relation between the registers that timing repair copied, and gave
+# no answer after 876 s; from eight cycles of rst_n low (twice the minimum pulse) it proves the netlist in 42 s.
 equivalence-final:
 	@test -f $(FINAL_DEF) || { echo "equivalence-final: FAIL, no $(FINAL_DEF); run make final"; exit 1; }
 	@mkdir -p $(EQCHECK_DIR)/reference
@@ -25,7 +27,8 @@ equivalence-final:
 	gatesyn tools/eqcheck_reference.tcl $(DESIGN_K) $(EQCHECK_REFERENCE) $(RTL_FILES) > $(EQCHECK_DIR)/reference/reference.log 2>&1 \
 	  || { tail -5 $(EQCHECK_DIR)/reference/reference.log; exit 1; }
 	$(EQCHECK) --name final --reference $(EQCHECK_REFERENCE) --netlist $(EQCHECK_DIR)/final.v \
-	  --stages $(EQCHECK_SYNTH)/stages --work $(EQCHECK_DIR)/final --constant scan_en=0 --drop-output scan_out
+	  --stages $(EQCHECK_SYNTH)/stages --work $(EQCHECK_DIR)/final --constant scan_en=0 --drop-output scan_out \
+	  --reset rst_n=0 --reset-cycles 8
 
 # The synthesized netlist with one XOR gate made an XNOR, which must be found unequal (exit 1)
 equivalence-bad:
