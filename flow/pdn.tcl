@@ -15,11 +15,11 @@ foreach layer {M1 M2} {
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M8 straps lie in the middle of the gaps between the M6 pairs, and M9 carries the width.
-# Each M9 pair has an M7 pair beneath it, 0.544 um wide: a via stack from M6 straight to M9 left M7 pads
-# as wide as the M9 strap, over the deck's 0.64 um limit for M7.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 4.6 -pitch 21.6 -offset 3.149
+# M8 and M9 carry only power. M6 joins the mesh through M7 pairs 0.544 um wide, because a via stack from M6
+# straight to M9 leaves M7 pads wider than the deck's 0.64 um. M7 pairs every 10.8 um and M8 pairs every
+# 5.4 um keep the path from M9 to each M6 strap short: with M7 and M8 pairs every 21.6 um the drop was 3.45%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 4.528
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 3.149
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 # Vias of the rails and straps
