@@ -29,6 +29,7 @@ help:
 	@echo "make scan-shift-bad     the same with one chain shortened by a flop, which must fail"
 	@echo "make signoff-function   sign-off of lock, design, bench, mutants and coverage"
 	@echo "make early              sign-off's early checks on the placed DEF"
+	@echo "make signoff            the layout to GDS, the whole sign-off run and the own scripts"
 	@echo "make ci                 everything that CI runs"
 
 # Flow
@@ -100,12 +101,17 @@ cases:
 # Signoff
 SIGNOFF_CONFIG = signoff/tallapoosa_sd.toml
 
-.PHONY: signoff-function early ci tools-check
+.PHONY: signoff-function early signoff ci tools-check
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(NUM_CORES) --out build/signoff/early
+
+# The whole sign-off run on the final layout, then the own scripts
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full
+	$(MAKE) --no-print-directory xcheck check-layout check-clock routed-gate equivalence scan-shift
 
 tools-check:
 	@$(PYTHON) tools/check_tools.py
