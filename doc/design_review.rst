@@ -46,8 +46,9 @@ Plan review
      - high
      - Static test controls and ``scan_in`` are never registered and are held
        by case analysis.
-     - scan shift simulation on the final netlist; not run yet (no final
-       netlist), so this row is open
+     - scan shift simulation through all 24 chains of the final netlist
+       (``make scan-shift``, run R09): every chain shifts its length and
+       inverts, as the ``SDFH`` flops' QN outputs give
    * - DR-05
      - A maximum-score sentinel wraps and a path with no parent wins.
      - high
@@ -69,7 +70,10 @@ Plan review
      - high
      - First synthesis counts K = 16 and K = 8; K set by the size rule.
      - cell counts of run R01: 249,714 at K = 16, 124,662 at K = 8; no legal
-       K is under 110,000 and K = 8 is chosen (open: size)
+       K is under 110,000 and K = 8 is chosen. The whole sign-off run at
+       122,913 synthesized cells still fits this machine (43 minutes in R05,
+       with about 29 GB in use at ``-j 8``, and 46 minutes in R07); the size
+       stays over the plan's estimate
    * - DR-09
      - Expanding R into odd multiples at the head adds about 9,600 flops.
      - medium

@@ -1,25 +1,43 @@
 Tallapoosa-SD runs
 ==================
 
-Each row is one run of the full-size design on this machine. Slack is setup
-slack at the slow corner (SS, 0.63 V, 100 C) in ``func`` with 21 ps of
-uncertainty and 5% derates, from the placed design with estimated wires and
-an ideal clock; hold, overflow and DRC need a clock tree and routing, which no
-run here has reached (blank). Area is the synthesized standard-cell area. A
-record below explains each run that decided something.
+Each row is one run of the full-size design on this machine. Up to R03 the
+slack is the placed design's at the slow corner (SS, 0.63 V, 100 C) in
+``func`` with estimated wires and an ideal clock. From R04 on, WNS and hold
+are the worst over every mode and corner with the tree built: from the
+sign-off run where one judged the layout (marked s), else from the project's
+routed report on extracted wires (marked r) or the tree step's estimate
+(marked e). Overflow is gcell edges over the router's adjusted capacity after
+global routing, none of them short of real tracks; DRC is the detailed
+router's count. Area is the synthesized standard-cell area up to R03 and the
+placed standard-cell area of the final layout after. A record below explains
+each run that decided something.
 
-=====  =======================  ==================  ========  =========  ====  ========  ===  ===========  =========
-Run    RTL                      Stage reached       WNS (ps)  TNS (ns)   Hold  Overflow  DRC  Cells        Area (um2)
-=====  =======================  ==================  ========  =========  ====  ========  ===  ===========  =========
-R01    ``092363f``, K = 16      synthesis           -23 est.  (none)                          249,714      (n/a)
-R01    ``092363f``, K = 8       synthesis           +5 est.   (none)                          124,662      40,127
-R02    ``092363f``, K = 8       placement           -327.7    -491.0                          124,662      40,127
-R02    ``092363f``, K = 8       placement repaired  -48.0     -4.3                            124,662      40,127
-R03    ``95c97fa``, K = 8       placement           -423.6    (see R03)                       122,913      40,046
-R03    ``95c97fa``, K = 8       placement repaired  +14.5     0.0                             122,913      40,046
-=====  =======================  ==================  ========  =========  ====  ========  ===  ===========  =========
+=====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
+Run    RTL                      Stage reached       WNS (ps)    TNS (ns)   Hold (ps)  Overflow  DRC  Cells        Area (um2)
+=====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
+R01    ``092363f``, K = 16      synthesis           -23 est.    (none)                                249,714      (n/a)
+R01    ``092363f``, K = 8       synthesis           +5 est.     (none)                                124,662      40,127
+R02    ``092363f``, K = 8       placement           -327.7      -491.0                                124,662      40,127
+R02    ``092363f``, K = 8       placement repaired  -48.0       -4.3                                  124,662      40,127
+R03    ``95c97fa``, K = 8       placement           -423.6      (see R03)                             122,913      40,046
+R03    ``95c97fa``, K = 8       placement repaired  +14.5       0.0                                   122,913      40,046
+R04    ``95c97fa``, K = 8       detailed route      +4.1 e      0.0        +2.8 e     68        38   122,913      (n/a)
+R05    ``95c97fa``, K = 8       GDS, sign-off       +13.4 s     0.0        +2.7 s     (n/a)     0    122,913      23,587
+R06    ``95c97fa``, K = 8       GDS                 +4.5 r      0.0        +2.6 r     (n/a)     0    122,913      (n/a)
+R07    ``95c97fa``, K = 8       GDS, sign-off       +16.4 s     0.0        +2.4 s     31        0    122,913      23,078
+R08    ``95c97fa``, K = 8       GDS                 +7.0 r      0.0        +0.3 r     (n/a)     0    122,913      (n/a)
+R09    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
+=====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
+Cells are synthesized cells, the figure that the sign-off size limit reads;
+the routed R07 holds 144,031 logic cells with the tree, hold and repair
+buffers.
+
+``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
+--record`` wrote it in run R09, and sign-off's record check holds later runs'
+main figures within 2% of it.
 
 Records
 -------
@@ -27,3 +45,9 @@ Records
 - ``r01_first_synthesis.rst``: cell counts at K = 16 and K = 8, and the choice of K
 - ``r02_first_placement.rst``: first placement at 714 ps and its two worst paths
 - ``r03_placed_timing.rst``: placement after the two path fixes
+- ``r04_first_route.rst``: first clock tree and routing, DRC at the macro stacks
+- ``r05_first_signoff.rst``: first routed design and the first whole sign-off run
+- ``r06_macro_clock_and_grid.rst``: macro clock offset for all 34 macros, grid through M7
+- ``r07_frozen_outline.rst``: the frozen outline; IR drop over 3%
+- ``r08_grid.rst``: the denser M7 and M8 grid
+- ``r09_signoff.rst``: the signed-off layout, with the sign-off report's lines
