@@ -30,6 +30,7 @@ help:
 	@echo "make signoff-function   sign-off of lock, design, bench, mutants and coverage"
 	@echo "make early              sign-off's early checks on the placed DEF"
 	@echo "make signoff            the layout to GDS, the whole sign-off run and the own scripts"
+	@echo "make handoff            GDS, netlist, LEF abstract, Liberty per corner, SPEF, SDC and BIST map"
 	@echo "make ci                 everything that CI runs"
 
 # Flow
@@ -40,6 +41,8 @@ include tools/sim.mk
 include tools/equivalence.mk
 
 include tools/scan.mk
+
+include tools/handoff.mk
 
 # Lint
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
