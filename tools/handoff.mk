@@ -4,7 +4,7 @@ HANDOFF_DIR = build/handoff
 
 .PHONY: handoff
 
-# Each corner's Liberty is written in a session of its own: with both loaded, the fast view took the slow delays.
+# Each corner is written in a session of its own: with both corners loaded, a fast view can take the slow delays.
 handoff: final
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/tallapoosa_sd.gds
