@@ -68,3 +68,9 @@ max = 8.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# outline fixed at RTL freeze: die 325.89 x 218.70 um, 66% utilization at 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 71271
+max = 71273
