@@ -13,6 +13,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 tsd_hang_macro_clocks clk 50
 
+# Stitch the chains again by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Repair with the tree built
 # The port budgets count from the mean clock arrival at the registers, which the SDC finds only once
 # the tree is built; so the SDC is read again here and the repair that the flow skipped runs now.
