@@ -20,7 +20,7 @@ STAGES = [
     ("floorplan", ["2_"], ["flow/plan.tcl", "flow/dont_use.tcl", "flow/pins.tcl", "flow/scan_swap.tcl",
                            "flow/macro_place.tcl", "flow/tapcell.tcl", "flow/pdn.tcl"]),
     ("place", ["3_"], ["flow/scan_stitch.tcl"]),
-    ("cts", ["4_"], ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/macro_clock.tcl"]),
+    ("cts", ["4_"], ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/macro_clock.tcl", "flow/scan_restitch.tcl"]),
     ("route", ["5_"], ["flow/pre_global_route.tcl", "flow/eco.tcl"]),
     ("finish", ["6_"], ["flow/layer_rc.tcl"]),
 ]
