@@ -9,19 +9,21 @@ sign-off run where one judged the layout (marked s), else from the project's
 routed report on extracted wires (marked r) or the tree step's estimate
 (marked e). Overflow is gcell edges over the router's adjusted capacity after
 global routing, none of them short of real tracks; DRC is the detailed
-router's count. Area is the synthesized standard-cell area up to R03 and the
-placed standard-cell area of the final layout after. A record below explains
-each run that decided something.
+router's count. Area is the area of the standard logic cells, without the
+macros, tap cells, fillers and decaps: up to R03 that of the synthesized
+netlist, from R05 on that of the final layout (sign-off's ``cell_area_um2``,
+which ``scripts/cell_area.py`` gives as well). A record below explains each
+run that decided something.
 
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 Run    RTL                      Stage reached       WNS (ps)    TNS (ns)   Hold (ps)  Overflow  DRC  Cells        Area (um2)
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 R01    ``092363f``, K = 16      synthesis           -23 est.    (none)                                249,714      (n/a)
-R01    ``092363f``, K = 8       synthesis           +5 est.     (none)                                124,662      40,127
-R02    ``092363f``, K = 8       placement           -327.7      -491.0                                124,662      40,127
-R02    ``092363f``, K = 8       placement repaired  -48.0       -4.3                                  124,662      40,127
-R03    ``95c97fa``, K = 8       placement           -423.6      (see R03)                             122,913      40,046
-R03    ``95c97fa``, K = 8       placement repaired  +14.5       0.0                                   122,913      40,046
+R01    ``092363f``, K = 8       synthesis           +5 est.     (none)                                124,662      18,800
+R02    ``092363f``, K = 8       placement           -327.7      -491.0                                124,662      18,800
+R02    ``092363f``, K = 8       placement repaired  -48.0       -4.3                                  124,662      18,800
+R03    ``95c97fa``, K = 8       placement           -423.6      (see R03)                             122,913      18,719
+R03    ``95c97fa``, K = 8       placement repaired  +14.5       0.0                                   122,913      18,719
 R04    ``95c97fa``, K = 8       detailed route      +4.1 e      0.0        +2.8 e     68        38   122,913      (n/a)
 R05    ``95c97fa``, K = 8       GDS, sign-off       +13.4 s     0.0        +2.7 s     (n/a)     0    122,913      23,587
 R06    ``95c97fa``, K = 8       GDS                 +4.5 r      0.0        +2.6 r     (n/a)     0    122,913      (n/a)
@@ -31,6 +33,11 @@ R09    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
+Up to R03 this column gave synthesis's own area report, 40,127 and
+40,046 um2, which counts the 34 macros at their Liberty area (21,327 um2);
+the figures above are those less the macros. Synthesis takes a standard
+cell's area from Liberty, which equals its LEF size in this kit, so the two
+definitions agree on the logic cells.
 Cells are synthesized cells, the figure that the sign-off size limit reads;
 the routed R07 holds 144,031 logic cells with the tree, hold and repair
 buffers.
