@@ -30,6 +30,7 @@ R06    ``95c97fa``, K = 8       GDS                 +4.5 r      0.0        +2.6 
 R07    ``95c97fa``, K = 8       GDS, sign-off       +16.4 s     0.0        +2.4 s     31        0    122,913      23,078
 R08    ``95c97fa``, K = 8       GDS                 +7.0 r      0.0        +0.3 r     (n/a)     0    122,913      (n/a)
 R09    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
+R10    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -58,3 +59,4 @@ Records
 - ``r07_frozen_outline.rst``: the frozen outline; IR drop over 3%
 - ``r08_grid.rst``: the denser M7 and M8 grid
 - ``r09_signoff.rst``: the signed-off layout, with the sign-off report's lines
+- ``r10_clean_rebuild.rst``: the clean rebuild under the locked outline goal
