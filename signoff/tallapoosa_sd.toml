@@ -22,6 +22,15 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# hand-off views, committed for the top and compared with the ones that make signoff builds
+[[rebuilt]]
+committed = "views/tallapoosa_sd.lef"
+built = "build/handoff/tallapoosa_sd.lef"
+
+[[rebuilt]]
+committed = "views/tallapoosa_sd_*.lib"
+built = "build/handoff/tallapoosa_sd_*.lib"
+
 # macros and their own models
 [[macro]]
 name = "fakeram_256x64"
