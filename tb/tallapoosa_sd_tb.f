@@ -1,3 +1,4 @@
++define+TSD_ENABLE_CHECK
 tb/models/tsd_fault_pkg.sv
 rtl/tsd_pkg.sv
 rtl/tsd_stage_pkg.sv
@@ -29,4 +30,5 @@ rtl/tsd_window_ctrl.sv
 tb/models/fakeram7_128x64.sv
 tb/models/fakeram_256x64.sv
 tb/tsd_stream_monitor.sv
+tb/tsd_macro_enable_check.sv
 tb/tallapoosa_sd_tb.sv

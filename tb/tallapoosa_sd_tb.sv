@@ -219,6 +219,15 @@ module tallapoosa_sd_tb;
     .violations (llr_violations)
   );
 
+  // Check every macro's enables through the wrappers. Only the RTL has them,
+  // so only the file list sets the define, and the netlist runs leave it out.
+`ifdef TSD_ENABLE_CHECK
+  tsd_macro_enable_check enable_check (
+    .clk  (clk),
+    .cycle(cycle)
+  );
+`endif
+
   // Draw from a xorshift generator; every agent keeps its own state so that
   // one seed gives the same traffic in both simulators.
   function automatic int draw(inout int unsigned state, input int low, input int high);
@@ -266,6 +275,9 @@ module tallapoosa_sd_tb;
     int failures;
     if (!finished) begin
       failures = errors + qr_violations + pri_violations + llr_violations;
+`ifdef TSD_ENABLE_CHECK
+      failures = failures + enable_check.report();
+`endif
       note($sformatf("totals: %0d QR beats taken, %0d output beats checked, %0d prior beats taken, %0d failures",
                      total_qr_taken + qr_taken, total_beats_checked + out_index, total_pri_taken + pri_taken,
                      failures));
@@ -418,16 +430,19 @@ module tallapoosa_sd_tb;
 
   // The internal reset has acted once rst_n was low on four edges; from then
   // until the next edge the ready, valid and BIST outputs must be low.
+  // reset_seen is set with a nonblocking assignment, so the LLR process of
+  // the same edge reads the value of the edge before, whatever the order.
   always @(posedge clk) begin
     if (low_edges >= RESET_MIN) begin
-      reset_seen = 1'b1;
+      reset_seen <= 1'b1;
       if (qr_ready !== 1'b0 || pri_ready !== 1'b0 || llr_valid !== 1'b0 || bist_done !== 1'b0 ||
           bist_fail !== '0) begin
         fail($sformatf("internal reset: qr_ready %b pri_ready %b llr_valid %b bist_done %b bist_fail %h",
                        qr_ready, pri_ready, llr_valid, bist_done, bist_fail));
       end
     end
-    if (reset_seen && $isunknown({qr_ready, pri_ready, llr_valid, llr_echo, llr_last, bist_done, bist_fail})) begin
+    if ((reset_seen || low_edges >= RESET_MIN) &&
+        $isunknown({qr_ready, pri_ready, llr_valid, llr_echo, llr_last, bist_done, bist_fail})) begin
       fail($sformatf("unknown control output: qr_ready %b pri_ready %b llr_valid %b llr_echo %b llr_last %b",
                      qr_ready, pri_ready, llr_valid, llr_echo, llr_last));
       fail($sformatf("unknown control output: bist_done %b bist_fail %b", bist_done, bist_fail));
