@@ -222,7 +222,9 @@ Priors   12 x fakeram_256x64  4 rows (vector[9:8]) x 3 words, address vector[7:0
 
 Ingress writes only the loading bank and passes read only the active bank, so
 the vector and R buffers never see a read and a write on one macro. The prior
-buffer is single ported. A pass read wins its cycle and the prior write waits.
+macros have one port each. A pass read takes the macros of its row, and a
+prior write to that row waits for a later cycle, while a write to another row
+goes ahead beside the read.
 
 Every macro sits behind a wrapper with a collar. Its inputs come straight from
 flops, with the BIST mux in front of them, and its read data is registered at
@@ -231,6 +233,38 @@ adds logic to a functional path. The one gate after a flop is on the chip
 enable, which ``test_mode`` forces off, because in scan shift the chip-enable
 flop is part of a chain. A read requested in cycle t appears at the
 wrapper's output in cycle t+3.
+
+Each access enables the macros of the following table and no others. In the
+table, b is the bank that the access names and r is vector[9:8]. The wrapper
+registers the request, so the chip enable, write enable and address reach the
+macro pins one cycle after the access is at the buffer's port. Accesses in the
+same cycle enable the union of their macros.
+
+==========================  =================================  ============  ===========
+Access                      Macros enabled                     Write enable  Address
+==========================  =================================  ============  ===========
+Vector write (ingress)      vector bank b (loading), row r,    high          vector[7:0]
+                            both words
+Vector read (pass issue)    vector bank b (active), row r,     low           vector[7:0]
+                            both words
+R write (ingress)           R bank b (loading), three words    high          vector[9:3]
+R read (pass issue)         R bank b (active), three words     low           vector[9:3]
+Prior write                 prior row r, three words           high          vector[7:0]
+Prior read (passes 2, 3)    prior row r, three words           low           vector[7:0]
+BIST (``bist_mode`` high)   all 34                             ``bist_we``   ``bist_addr``
+Shift (``test_mode`` high)  none
+Idle or reset               none
+==========================  =================================  ============  ===========
+
+In BIST mode the collars ignore the functional ports, and every macro takes
+the controller's operation. A 128x64 macro takes ``bist_addr[6:0]`` and is
+enabled only while ``bist_addr[7]`` is low. The buffers' reset copy clears the
+chip-enable and write-enable flops, so no macro is enabled while the internal
+reset holds. In shift mode ``test_mode`` gates every chip enable off after its
+flop, and the write enable and address pins carry scan data, which the macro
+ignores. The address and write-data flops have no reset and take the request
+of every cycle, so a macro's address pin is defined only while its chip enable
+is high.
 
 The kit ships only a typical view of each macro, so both are timed with a 10%
 derate. For power and IR analysis a 256x64 takes 3 mW and a 128x64 2 mW,
@@ -361,6 +395,108 @@ clock has two buffers of its own: a tap beside the driver of an early tree
 net, so the tree sees one input pin, and a driver beside the macro for its
 25 fF pin. The read path (218 ps clock-to-output plus the 10% derate) has
 room for that offset.
+
+Every flop is a scan flop. The 24 chains are stitched by place after global
+placement, and stitched again by clock leaf and place once the tree is
+built: the leaves are cut into 24 runs by x with exact lengths (1,325 or
+1,326 flops), and each run goes north along its west half and back south
+along its east half, with each leaf's flops together, so both ends of every
+chain lie near the south edge. A shift hop between two leaves sees their
+skew, and a hop inside one leaf does not, so this order keeps the hold
+buffers off the shift paths (run R11: 945 on shift hops, against 11,536 when
+the chains followed placement alone). No chain ends on a synchronizer's
+first stage.
+
+Where the units sit
+~~~~~~~~~~~~~~~~~~~
+
+.. image:: images/units.png
+   :width: 700
+
+The picture is the routed design of run R10, the clean rebuild of the frozen
+layout, with its standard cells coloured by unit. ``make units`` draws it from
+the final DEF and writes the figures of this section to ``units.txt`` beside
+it. Only registers, clock gates, tie cells and macros keep their hierarchical
+names after synthesis, so the script gives every other gate the unit of the
+registers that it feeds. A buffer's read multiplexer therefore counts with the
+head. Clock-tree buffers and the repair and port buffers are known by their
+name prefixes (``clkbuf_``, ``macro_clock_``, ``hold``, ``rebuffer``,
+``load_slew``, ``input``, ``output`` and the like) and belong to no unit.
+
+For this comparison the stage region is the east 35% of the core (209 to
+322 um), cut into eight slices of 14.1 um with level 7 westmost, and the east
+edge is the last slice. The head's place is the column between the macros'
+east face (190 um) and the stage region. The dashed lines in the picture mark
+these places, the west strip and the south band. Coordinates are in um from
+the core's lower left corner, and the share is the part of a unit's cells
+whose centre lies in the planned place.
+
+===================  =========================  ==========  ========================  ======
+Unit                 Planned place              Centroid    Bounding box              Share
+===================  =========================  ==========  ========================  ======
+Ingress              west strip                 (89, 117)   (1, 38) to (198, 186)     14%
+Window control       (none)                     (200, 97)   (78, 72) to (216, 154)    (none)
+Prior ingress        (none)                     (213, 157)  (124, 98) to (242, 209)   (none)
+BIST controller      south band                 (83, 153)   (74, 25) to (122, 171)    0%
+Vector collars       channels of vector pairs   (52, 107)   (4, 11) to (196, 202)     95%
+R collars            channel of third pair      (119, 95)   (79, 7) to (130, 186)     74%
+Prior collars        third and fourth channels  (156, 109)  (120, 11) to (197, 204)   92%
+Head                 head column                (112, 90)   (5, 8) to (200, 204)      11%
+Stage 0 (level 7)    slice 1                    (143, 188)  (3, 7) to (217, 214)      4%
+Stage 1 (level 6)    slice 2                    (222, 178)  (4, 6) to (282, 214)      21%
+Stage 2 (level 5)    slice 3                    (250, 164)  (5, 4) to (312, 214)      15%
+Stage 3 (level 4)    slice 4                    (266, 143)  (5, 1) to (321, 211)      10%
+Stage 4 (level 3)    slice 5                    (276, 109)  (5, 0) to (322, 207)      9%
+Stage 5 (level 2)    slice 6                    (280, 50)   (18, 0) to (322, 203)     23%
+Stage 6 (level 1)    slice 7                    (216, 20)   (26, 0) to (300, 131)     0%
+Stage 7 (level 0)    slice 8                    (207, 36)   (52, 0) to (280, 123)     0%
+LLR unit             east edge                  (252, 57)   (222, 26) to (270, 109)   0%
+Output queue         east edge                  (255, 86)   (210, 56) to (309, 117)   0%
+SRAM macros          macro columns              (100, 108)  (10, 20) to (190, 201)    100%
+===================  =========================  ==========  ========================  ======
+
+The macros and their collars keep to the plan, and the other units follow
+their connections. The ingress spreads along the channels that it writes, and
+the BIST controller stands among the collars that it drives, north of their
+middle. The stages run clockwise from the north ends of the macro columns
+round the east of the core and back along the south edge. The output queue,
+the largest unit east of the macros, stands inside that loop about 66 um from
+the ``llr_`` pins. Consecutive stages are 25 to 95 um apart (centroids)
+instead of 14 um, but the nets that cross from one stage to the next average
+7 to 12 um. The worst stage-to-stage paths spend 2 to 4 ps in wire and have
++11.3 to +55.6 ps of setup slack (``func``, slow corner, extracted wires, as
+every slack in this section). The port path that pays most for a unit's place
+is ``llr_ready`` into the output queue, at +16.1 ps with 23.2 ps in wire. The
+ingress (+81.8 ps from the ``qr_`` pins) and the BIST controller (+156.5 ps to
+``bist_done``) keep ample margin where they are.
+
+The read buses are the known risk of this floorplan. The head registers the
+read data with no logic in front, because it comes a long way from the macro
+pairs. In run R10 each bus first passes its buffer's read multiplexer (an OR
+over the eight vector rows, the two R banks or the four prior rows), and the
+placer keeps each bus's head registers beside its own collars: the vector
+registers at (40, 82), the R registers at (121, 82) and the prior registers
+at (177, 107). The multiplexer trees hold most of the wire. The long hop east
+comes after the head, into the level 7 stage, which stands over the north
+ends of the macro columns to meet it. Both sides of the head registers have
+margin. The tightest path is an R entry into the level 7 stage's odd
+multiples, and the design's worst path (+9.1 ps) lies inside the level 4
+stage.
+
+======  ====  ========  =======  =============  ===========  =============
+Bus     Bits  Distance  Wire     Into the head  Onward wire  Into level 7
+======  ====  ========  =======  =============  ===========  =============
+Vector  112   22.5 um   60.7 mm  +87.1 (31.9)   1.0 mm       +209.7 (14.1)
+R       192   3.5 um    11.0 mm  +104.9 (42.1)  4.5 mm       +28.8 (21.3)
+Prior   192   31.9 um   43.9 mm  +101.5 (44.5)  4.0 mm       +281.5 (8.6)
+======  ====  ========  =======  =============  ===========  =============
+
+Distance is between the centroids of the collars' read-data flops (896, 384
+and 768 of them) and of the bus's head registers. Wire is the routed length
+of the nets between them, with the read-data flops' branches to the BIST
+compare, and onward wire that of the nets from the head registers to the
+level 7 stage. The slacks are the worst setup slack in ps, with the wire delay
+of that path in parentheses.
 
 Own layout checks
 -----------------
