@@ -17,10 +17,12 @@ help:
 	@echo "make check-clock-bad    the same on the placed DEF, which has no tree and must fail"
 	@echo "make routed-gate        routed slack of every mode, constraint gaps and router DRC"
 	@echo "make routed-gate-bad    the same on a report with one hold miss, which must fail"
+	@echo "make units              picture and table of where each unit's cells sit in the final DEF"
 	@echo "make check-floorplan-bad  the same check on a DEF with a flipped macro, which must fail"
 	@echo "make lint               lint of the RTL at K = 8, 16 and 24"
 	@echo "make bench              the bench's ten runs in Verilator"
 	@echo "make kother             the bench at K = 16 and K = 24 against their cases"
+	@echo "make enable-check-bad   the bench on a vector buffer with an extra read enable, which must fail"
 	@echo "make xcheck             four-state runs: no control output unknown after reset"
 	@echo "make model              the model's self-checks and the cases against their generator"
 	@echo "make equivalence        equivalence of the synthesized and placed netlists with the RTL"
@@ -29,8 +31,12 @@ help:
 	@echo "make scan-shift-bad     the same with one chain shortened by a flop, which must fail"
 	@echo "make signoff-function   sign-off of lock, design, bench, mutants and coverage"
 	@echo "make early              sign-off's early checks on the placed DEF"
-	@echo "make signoff            the layout to GDS, the whole sign-off run and the own scripts"
+	@echo "make signoff            the layout to GDS, the hand-off views, the whole sign-off run and the own scripts"
 	@echo "make handoff            GDS, netlist, LEF abstract, Liberty per corner, SPEF, SDC and BIST map"
+	@echo "make handoff-views      the same from the layout in build/flow as it stands, without the flow"
+	@echo "make views              the LEF and the Liberty files from build/handoff into views/"
+	@echo "make handoff-check      read-back of views/ in a top of two copies: pin edges, model against flat timing"
+	@echo "make handoff-check-bad  the same on a model without one arc and a LEF with one moved pin, which must fail"
 	@echo "make ci                 everything that CI runs"
 
 # Flow
@@ -43,6 +49,61 @@ include tools/equivalence.mk
 include tools/scan.mk
 
 include tools/handoff.mk
+
+# Committed views, copied from the hand-off
+VIEW_FILES = tallapoosa_sd.lef tallapoosa_sd_slow.lib tallapoosa_sd_fast.lib
+READBACK_DIR = $(HANDOFF_DIR)/readback
+READBACK = TSD_LEF=views/tallapoosa_sd.lef TSD_LIB=views/tallapoosa_sd_slow.lib TSD_LIB_FAST=views/tallapoosa_sd_fast.lib \
+  TSD_TOP=readback/readback_top.v TSD_SDC=$(HANDOFF_DIR)/tallapoosa_sd_func.sdc TSD_FLAT=$(READBACK_DIR)/flat_ports.csv
+
+.PHONY: views handoff-check handoff-check-bad
+views:
+	@for view in $(VIEW_FILES); do \
+	  [ -f $(HANDOFF_DIR)/$$view ] || { echo "views: FAIL, no $(HANDOFF_DIR)/$$view; run make handoff"; exit 1; }; \
+	done
+	@mkdir -p views
+	@for view in $(VIEW_FILES); do cp $(HANDOFF_DIR)/$$view views/$$view && echo "views: views/$$view"; done
+
+# Port slack of the flat netlist at the slow corner, with and without the input drivers
+$(READBACK_DIR)/flat_ports.csv: $(HANDOFF_DIR)/tallapoosa_sd.v $(HANDOFF_DIR)/tallapoosa_sd.spef $(HANDOFF_DIR)/tallapoosa_sd_func.sdc \
+  $(HANDOFF_RAW)/views.sdc readback/flat_ports.tcl scripts/read_kit.tcl
+	@mkdir -p $(READBACK_DIR)
+	@echo "handoff-check: flat port timing of the routed netlist, about 3 minutes"
+	@TSD_NETLIST=$(HANDOFF_DIR)/tallapoosa_sd.v TSD_SPEF=$(HANDOFF_DIR)/tallapoosa_sd.spef TSD_SDC=$(HANDOFF_DIR)/tallapoosa_sd_func.sdc \
+	  TSD_VIEWS_SDC=$(HANDOFF_RAW)/views.sdc TSD_OUT=$@.part sta -no_init -exit readback/flat_ports.tcl \
+	  > $(READBACK_DIR)/flat_ports.log 2>&1 || { tail -5 $(READBACK_DIR)/flat_ports.log; echo "handoff-check: FAIL, no flat port timing"; exit 1; }
+	@grep "^flat_ports:" $(READBACK_DIR)/flat_ports.log
+	@mv $@.part $@
+
+# Two copies of the block from its committed LEF and slow model, read back against the plan and the flat netlist
+handoff-check: $(READBACK_DIR)/flat_ports.csv
+	@$(PYTHON) readback/make_top.py views/tallapoosa_sd.lef $(READBACK_DIR)/readback_top.v
+	@cmp -s $(READBACK_DIR)/readback_top.v readback/readback_top.v \
+	  || { echo "handoff-check: FAIL, readback/readback_top.v is not what make_top.py writes from views/tallapoosa_sd.lef"; exit 1; }
+	@$(READBACK) TSD_OUT=$(READBACK_DIR)/ports.csv openroad -no_init -exit readback/readback.tcl > $(READBACK_DIR)/readback.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|readback:)|\|" $(READBACK_DIR)/readback.log || tail -5 $(READBACK_DIR)/readback.log; \
+	[ $$status -eq 0 ] || { echo "handoff-check: FAIL"; exit 1; }
+
+# The same on a model without one arc and on an abstract with one pin on the wrong edge, which must both fail
+handoff-check-bad: $(READBACK_DIR)/flat_ports.csv
+	@$(PYTHON) readback/break_views.py drop-arc views/tallapoosa_sd_slow.lib qr_valid hold_rising $(READBACK_DIR)/dropped_arc.lib
+	@$(PYTHON) readback/break_views.py move-pin views/tallapoosa_sd.lef llr_valid $(READBACK_DIR)/moved_pin.lef
+	@$(READBACK) TSD_LIB=$(READBACK_DIR)/dropped_arc.lib TSD_OUT=$(READBACK_DIR)/bad_ports.csv \
+	  openroad -no_init -exit readback/readback.tcl > $(READBACK_DIR)/dropped_arc.log 2>&1; \
+	status=$$?; grep -E "^FAIL|readback: (PASS|FAIL)" $(READBACK_DIR)/dropped_arc.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  arcs: qr_valid has no hold arc" $(READBACK_DIR)/dropped_arc.log; then \
+	  echo "handoff-check-bad: PASS, the read-back refused the model without qr_valid's hold arc"; \
+	else \
+	  echo "handoff-check-bad: FAIL, the read-back took the model without qr_valid's hold arc"; exit 1; \
+	fi
+	@$(READBACK) TSD_LEF=$(READBACK_DIR)/moved_pin.lef TSD_OUT=$(READBACK_DIR)/bad_ports.csv \
+	  openroad -no_init -exit readback/readback.tcl > $(READBACK_DIR)/moved_pin.log 2>&1; \
+	status=$$?; grep -E "^FAIL|readback: (PASS|FAIL)" $(READBACK_DIR)/moved_pin.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  pins: llr_valid is on M4 at the west edge" $(READBACK_DIR)/moved_pin.log; then \
+	  echo "handoff-check-bad: PASS, the read-back refused the abstract with llr_valid on the west edge"; \
+	else \
+	  echo "handoff-check-bad: FAIL, the read-back took the abstract with llr_valid on the west edge"; exit 1; \
+	fi
 
 # Lint
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -89,6 +150,25 @@ kother:
 	  [ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
 
+# The bench on a copy whose vector buffer enables macros 0 and 1 on a read of the other bank, which must fail
+ENABLE_BAD_DIR = $(BENCH_DIR)/enable_bad
+
+.PHONY: enable-check-bad
+enable-check-bad:
+	@rm -rf $(ENABLE_BAD_DIR) && mkdir -p $(ENABLE_BAD_DIR)
+	@cp -r rtl tb tests $(ENABLE_BAD_DIR)/
+	@cd $(ENABLE_BAD_DIR) && patch -s -p1 < $(CURDIR)/tests/faults/vector_read_bank_stuck.patch
+	@echo "enable-check-bad: building the patched copy in $(ENABLE_BAD_DIR)"
+	@cd $(ENABLE_BAD_DIR) && $(VERILATOR_BENCH) -Mdir obj -o sim > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	@cd $(ENABLE_BAD_DIR) && obj/sim +verilator+quiet +test=windows > windows.log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" windows.log | tail -1); \
+	  grep -m 3 "FAIL enable" windows.log; \
+	  if [ "$$result" = "BENCH FAIL" ] && grep -q "FAIL enable: macro [01] (vector bank 0 row 0" windows.log; then \
+	    echo "enable-check-bad: PASS, the enable check failed the run on the extra read enable"; \
+	  else \
+	    echo "enable-check-bad: FAIL, the run ended in $${result:-no verdict} without the enable failure"; exit 1; \
+	  fi
+
 # Model
 .PHONY: model cases
 model:
@@ -111,10 +191,10 @@ signoff-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(NUM_CORES) --out build/signoff/early
 
-# The whole sign-off run on the final layout, then the own scripts
-signoff: final
+# The whole sign-off run on the final layout and its views, then the own scripts
+signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full
-	$(MAKE) --no-print-directory xcheck check-layout check-clock routed-gate equivalence scan-shift
+	$(MAKE) --no-print-directory xcheck check-layout check-clock routed-gate equivalence scan-shift handoff-check
 
 tools-check:
 	@$(PYTHON) tools/check_tools.py
@@ -123,7 +203,7 @@ tools-check:
 ROUTED_SPEF = $(RESULTS)/routed.spef
 DRC_REPORTS = $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/5_route_drc.rpt
 
-.PHONY: check-layout check-clock check-clock-bad routed-gate routed-gate-bad
+.PHONY: check-layout check-clock check-clock-bad routed-gate routed-gate-bad units
 check-layout:
 	TSD_DEF=$(FINAL_DEF) TSD_ROUTED=1 openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -158,7 +238,35 @@ routed-gate-bad:
 	  echo "routed-gate-bad: FAIL, the gate let the hold miss through"; exit 1; \
 	fi
 
-# Everything that CI runs, cheapest first
-ci: tools-check lint model signoff-function kother xcheck place check-floorplan early final check-layout routed-gate \
-  routed-gate-bad check-clock equivalence scan-shift
+# Units by place: the cells coloured by unit, each unit's place against the plan, the read buses and the pipeline's slack
+units:
+	@mkdir -p $(RESULTS)
+	TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_PICTURE=$(RESULTS)/units.png TSD_REPORT=$(RESULTS)/units.txt \
+	  TSD_THREADS=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -python -no_init scripts/unit_picture.py
+
+# Everything that CI runs, in two groups side by side
+# The layout group keeps the pinned thread count of every recorded run, so that its layout repeats exactly;
+# the bench group takes the rest of the machine's 15 cores.
+CI_DIR = build/ci
+BENCH_CORES = 6
+
+.PHONY: ci-bench ci-layout
+ci-bench: lint model signoff-function kother xcheck enable-check-bad
+
+ci-layout: place check-floorplan early final check-layout routed-gate routed-gate-bad check-clock equivalence scan-shift
+
+ci: tools-check
+	@mkdir -p $(CI_DIR)
+	@echo "ci: bench group ($(BENCH_CORES) cores) and layout group ($(NUM_CORES) cores) side by side, logs in $(CI_DIR)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-bench NUM_CORES=$(BENCH_CORES) > $(CI_DIR)/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-layout NUM_CORES=$(NUM_CORES) > $(CI_DIR)/layout.log 2>&1 & layout=$$!; \
+	wait $$bench; bench_status=$$?; \
+	echo "ci: bench group ended (exit $$bench_status) after $$(( $$(date +%s) - start )) s"; \
+	wait $$layout; layout_status=$$?; \
+	echo "ci: layout group ended (exit $$layout_status) after $$(( $$(date +%s) - start )) s"; \
+	echo "===== bench group"; cat $(CI_DIR)/bench.log; \
+	echo "===== layout group"; cat $(CI_DIR)/layout.log; \
+	[ $$bench_status -eq 0 ] || { echo "ci: FAIL in the bench group"; exit 1; }; \
+	[ $$layout_status -eq 0 ] || { echo "ci: FAIL in the layout group"; exit 1; }
 	@echo "ci: PASS"
