@@ -31,6 +31,7 @@ R07    ``95c97fa``, K = 8       GDS, sign-off       +16.4 s     0.0        +2.4 
 R08    ``95c97fa``, K = 8       GDS                 +7.0 r      0.0        +0.3 r     (n/a)     0    122,913      (n/a)
 R09    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
 R10    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
+R11    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -41,10 +42,10 @@ cell's area from Liberty, which equals its LEF size in this kit, so the two
 definitions agree on the logic cells.
 Cells are synthesized cells, the figure that the sign-off size limit reads;
 the routed R07 holds 144,031 logic cells with the tree, hold and repair
-buffers.
+buffers, R10 145,679 and R11 136,932.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
---record`` wrote it in run R09, and sign-off's record check holds later runs'
+--record`` wrote it in run R11, and sign-off's record check holds later runs'
 main figures within 2% of it.
 
 Records
@@ -60,3 +61,5 @@ Records
 - ``r08_grid.rst``: the denser M7 and M8 grid
 - ``r09_signoff.rst``: the signed-off layout, with the sign-off report's lines
 - ``r10_clean_rebuild.rst``: the clean rebuild under the locked outline goal
+- ``r11_chain_order.rst``: scan chains ordered by clock leaf, hold buffers by
+  class, and the worst paths of the signed-off layout
