@@ -50,7 +50,7 @@ def drop_output(source, target, port):
         out.write(header + body)
 
 
-def write_job(path, reference, netlist, stages, constants, resets, reset_cycles, threads, budget):
+def write_job(path, reference, netlist, stages, constants, resets, reset_cycles, threads, budget, paired):
     quoted = ", ".join(f"'{file}'" for file in liberty_files())
     lines = [
         "input_paths:",
@@ -59,12 +59,22 @@ def write_job(path, reference, netlist, stages, constants, resets, reset_cycles,
         "verilog_design1_top: 'tallapoosa_sd'",
         "verilog_design2_top: 'tallapoosa_sd'",
         f"liberty_files: [{quoted}]",
-        "mode: replace",
-        # The reference holds x where a unique case has no default; the netlist may give any value there.
-        "golden_x: dont_care",
-        "coarse_cells: true",
-        "clock: ['clk']",
-        f"hints: ['{stages}']",
+    ]
+    if paired:
+        # Against the synthesized netlist every register keeps its name, so they are paired one to one. The scan
+        # chains read flops that the golden's controls pass through (a synchronizer's first stage among them),
+        # which the control rule takes for a new reader of a reset; with scan_en held low they are never read.
+        lines += ["registers: paired", "control_rule: off", "clock: ['clk']"]
+    else:
+        lines += [
+            "mode: replace",
+            # The reference holds x where a unique case has no default; the netlist may give any value there.
+            "golden_x: dont_care",
+            "coarse_cells: true",
+            "clock: ['clk']",
+            f"hints: ['{stages}']",
+        ]
+    lines += [
         f"threads: {threads}",
         f"budget_wall_s: {budget}",
         f"budget_rss_gb: {BUDGET_RSS_GB}",
@@ -93,6 +103,9 @@ def main():
     parser.add_argument("--reset-cycles", type=int, default=8, help="cycles for which the reset is held")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
+    parser.add_argument("--paired", action="store_true",
+                        help="the reference is the synthesized netlist: registers one to one, the dropped output off both")
+    parser.add_argument("--boxes", help="the macros' boxes file, if not the reference's own")
     arguments = parser.parse_args()
 
     # Prepare the inputs one folder below a real working folder
@@ -100,8 +113,11 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     inputs = os.path.join(work, "in")
     os.makedirs(inputs)
-    link(arguments.reference, os.path.join(inputs, "reference.v"))
-    link(arguments.reference + ".boxes", os.path.join(inputs, "reference.v.boxes"))
+    if arguments.paired and arguments.drop_output:
+        drop_output(arguments.reference, os.path.join(inputs, "reference.v"), arguments.drop_output)
+    else:
+        link(arguments.reference, os.path.join(inputs, "reference.v"))
+    link(arguments.boxes or arguments.reference + ".boxes", os.path.join(inputs, "reference.v.boxes"))
     shutil.copytree(arguments.stages, os.path.join(inputs, "stages"), copy_function=link)
     netlist = os.path.join(inputs, "netlist.v")
     if arguments.drop_output:
@@ -111,7 +127,7 @@ def main():
     constants = [tuple(item.split("=", 1)) for item in arguments.constant]
     resets = [tuple(item.split("=", 1)) for item in arguments.reset]
     write_job(os.path.join(work, "job.yaml"), "in/reference.v", "in/netlist.v", "in/stages",
-              constants, resets, arguments.reset_cycles, arguments.threads, arguments.budget)
+              constants, resets, arguments.reset_cycles, arguments.threads, arguments.budget, arguments.paired)
 
     # Run the check
     print(f"eqcheck {arguments.name}: {arguments.netlist} against {arguments.reference}, "
