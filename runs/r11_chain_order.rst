@@ -135,6 +135,13 @@ not applicable); they were written from this layout and committed after it.
 The own scripts on the same layout passed: the layout check (utilization
 64.8%, SLVT 15.7%, 24 chains of 1,325 to 1,326), the clock check (skew 32.4
 and 34.5 ps, insertion 308.5 to 340.9 ps at SS and 188.8 to 223.2 ps at FF,
-macro offset 33.7 to 69.6 ps), the routed gate, the four-state runs, the scan
-shift through all 24 chains of the final netlist, and equivalence of the
-synthesized and final netlists with the RTL.
+macro offset 33.7 to 69.6 ps), the routed gate, the four-state runs and the
+scan shift through all 24 chains of the final netlist. The synthesized
+netlist was proved equal to the RTL. The final netlist, compared with the
+RTL's reference directly with free registers from eight cycles of reset as
+before, gave no answer within the 1,800 s budget (exit 2: no relation found
+between the registers; R10's netlist took 2 minutes). It is now proved
+against the synthesized netlist register by register, with ``scan_en`` held
+low and the control rule off, in under a minute, and a swapped gate in it is
+found (``make equivalence-final-bad``). Sign-off's own equivalence check had
+proved the same 31,802 registers equal to the synthesized netlist.
