@@ -47,8 +47,9 @@ Plan review
      - Static test controls and ``scan_in`` are never registered and are held
        by case analysis.
      - scan shift simulation through all 24 chains of the final netlist
-       (``make scan-shift``, run R09): every chain shifts its length and
-       inverts, as the ``SDFH`` flops' QN outputs give
+       (``make scan-shift``, runs R09 and R11, the latter with chains stitched
+       by clock leaf): every chain shifts its length and inverts, as the
+       ``SDFH`` flops' QN outputs give
    * - DR-05
      - A maximum-score sentinel wraps and a path with no parent wins.
      - high
