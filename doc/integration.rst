@@ -27,8 +27,8 @@ File                                           Contents
 ``tallapoosa_sd.gds``                          the layout
 ``tallapoosa_sd.v``                            the final netlist, without tap, filler and decap cells
 ``tallapoosa_sd.spef``                         the extracted wires of the routed layout
-one SDC per mode                               ``func``, ``bist`` and ``shift``, with every port budget written
-                                               out as a number
+``tallapoosa_sd_func.sdc``, ``_bist.sdc``,     the constraints of each mode, with every port budget written
+``_shift.sdc``                                 out as a number
 ``tallapoosa_sd.lef``                          the abstract, with its pins in the order of the interface
                                                description's port table
 ``tallapoosa_sd_slow.lib``                     the timing model at the slow corner (SS)
