@@ -32,6 +32,7 @@ R08    ``95c97fa``, K = 8       GDS                 +7.0 r      0.0        +0.3 
 R09    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
 R10    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
 R11    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
+R12    ``95c97fa``, K = 8       release, PASS       +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -63,3 +64,4 @@ Records
 - ``r10_clean_rebuild.rst``: the clean rebuild under the locked outline goal
 - ``r11_chain_order.rst``: scan chains ordered by clock leaf, hold buffers by
   class, and the worst paths of the signed-off layout
+- ``r12_release.rst``: the release run from a clean checkout
