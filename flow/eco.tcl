@@ -4,6 +4,10 @@ set block [ord::get_db_block]
 set ::eco_report $::env(REPORTS_DIR)/5_3_eco.rpt
 file delete $::eco_report
 
+# Margins of the check in ps, above 0 only to plant misses that exercise the repair on a clean layout
+set ::eco_setup_margin [expr {[info exists ::env(TSD_ECO_SETUP_MARGIN)] ? $::env(TSD_ECO_SETUP_MARGIN) : 0}]
+set ::eco_hold_margin [expr {[info exists ::env(TSD_ECO_HOLD_MARGIN)] ? $::env(TSD_ECO_HOLD_MARGIN) : 0}]
+
 # Time the routed wires at both corners
 proc eco_extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -18,6 +22,12 @@ proc eco_report {label} {
   set line [format "%s: setup %s ps, hold %s ps, setup violations %d, hold violations %d" $label \
     [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1] \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  foreach {kind delay margin} [list setup max $::eco_setup_margin hold min $::eco_hold_margin] {
+    if {$margin != 0} {
+      set under [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1]
+      append line ", $kind under $margin ps [llength $under]"
+    }
+  }
   set report [open $::eco_report a]
   puts $report $line
   close $report
@@ -36,7 +46,7 @@ eco_report before
 # Leave a clean routed design alone
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= [sta::time_ui_sta $::eco_setup_margin] && $hold_slack >= [sta::time_ui_sta $::eco_hold_margin]} {
   set report [open $::eco_report a]
   puts $report "no violation: nothing repaired"
   close $report
@@ -52,13 +62,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold, then setup, on the extracted wires
+# The fill step sets no barred cells, and without them the hold repair took HB1xp67 and HB2xp67.
 # Only new and resized cells may move in legalization, so the rest of the routing stays valid.
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_timing -hold -hold_margin 2 -setup_margin 0
-repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin [expr {max(2, $::eco_hold_margin)}] -setup_margin 0
+repair_timing -setup -setup_margin [expr {max(2, $::eco_setup_margin)}]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -70,15 +84,26 @@ foreach inst $locked {
 
 # Take the wires off every net at a new, resized or moved cell
 set changed {}
+set added {}
+set resized 0
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
+  set master [[$inst getMaster] getName]
+  set now [list $master {*}[$inst getLocation]]
+  if {![dict exists $cells_before $name]} {
+    dict incr added $master
+  } elseif {[dict get $cells_before $name] eq $now} {
+    continue
+  } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
+    incr resized
+  } else {
+    incr moved
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
     }
   }
 }
@@ -88,10 +113,17 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy $wire
   }
 }
-set new_cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco: $new_cells new cells, [dict size $changed] nets to route again"
+set new_cells [tcl::mathop::+ 0 {*}[dict values $added]]
+set removed [expr {[dict size $cells_before] + $new_cells - [llength [$block getInsts]]}]
+puts "eco: $new_cells new cells, $resized resized, $moved moved, $removed removed, [dict size $changed] nets to route again"
 set report [open $::eco_report a]
 puts $report "new cells: $new_cells"
+foreach master [lsort [dict keys $added]] {
+  puts $report "  $master [dict get $added $master]"
+}
+puts $report "resized cells: $resized"
+puts $report "moved cells: $moved"
+puts $report "removed cells: $removed"
 puts $report "nets routed again: [dict size $changed]"
 close $report
 

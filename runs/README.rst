@@ -33,6 +33,7 @@ R09    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 
 R10    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
 R11    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
 R12    ``95c97fa``, K = 8       release, PASS       +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
+R13    ``95c97fa``, K = 8       ECO, scratch        +10.0 r     0.0        +12.0 r    (n/a)     0    122,913      22,714
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -44,6 +45,10 @@ definitions agree on the logic cells.
 Cells are synthesized cells, the figure that the sign-off size limit reads;
 the routed R07 holds 144,031 logic cells with the tree, hold and repair
 buffers, R10 145,679 and R11 136,932.
+
+R13 is no layout of the project. It ran the ECO stage once on R12's routed
+design with margins planted in the stage's own check, and its area is that of
+the scratch layout's routed DEF.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
 --record`` wrote it in run R11, and sign-off's record check holds later runs'
@@ -65,3 +70,5 @@ Records
 - ``r11_chain_order.rst``: scan chains ordered by clock leaf, hold buffers by
   class, and the worst paths of the signed-off layout
 - ``r12_release.rst``: the release run from a clean checkout
+- ``r13_eco_repair.rst``: the ECO stage's repair, run once on planted hold
+  and setup misses in a scratch copy of R12's routed design
