@@ -30,12 +30,23 @@ DATED = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "LIB_FILES", "SLOW_LIB_FILES",
          "FOOTPRINT_TCL", "MACRO_PLACEMENT_TCL", "TAPCELL_TCL", "PDN_TCL", "SDC_FILE", "IO_CONSTRAINTS"]
 
 
+def stamp_name(value):
+    """A path as the stamp names it: relative to the checkout where it lies inside, else as given"""
+    path = Path(value)
+    if not path.is_absolute():
+        return value
+    for candidate in (Path(os.path.abspath(path)), path.resolve()):
+        if candidate.is_relative_to(ROOT):
+            return str(candidate.relative_to(ROOT))
+    return value
+
+
 def digest(paths, text):
     """sha256 over the text and the files' contents, file by file"""
     lines = [hashlib.sha256(text.encode()).hexdigest() + "  settings"]
     for path in paths:
         data = Path(path).read_bytes() if Path(path).is_file() else b"missing"
-        lines.append(hashlib.sha256(data).hexdigest() + "  " + str(path))
+        lines.append(hashlib.sha256(data).hexdigest() + "  " + stamp_name(str(path)))
     return "\n".join(lines) + "\n"
 
 
@@ -95,7 +106,11 @@ def main():
         sdc.write_text(sdc_text)
 
     # Stale stages: the first group whose inputs changed, and all after it
-    settings = " ".join(f"{k}={v}" for k, v in variables.items() if k not in ("NUM_CORES",))
+    # The stamps hold contents and checkout-relative names only, so a checkout laid at another path, with its
+    # build folder back, redoes no stage. Tools count by name, and the thread count not at all.
+    named = dict(variables, WORK_HOME=args.work, TSD_NETLIST=args.netlist)
+    settings = " ".join(f"{k}={Path(v).name if k.endswith('_EXE') else stamp_name(v)}"
+                        for k, v in named.items() if k not in ("NUM_CORES",))
     stale = False
     for name, prefixes, inputs in STAGES:
         paths = [ROOT / path for path in inputs]
