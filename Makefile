@@ -126,6 +126,8 @@ BENCH_DIR = build/bench
 BENCH_RUNS = workload windows framing saturate single reset_traffic reset_repeat backpressure bist_pass bist_fail
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -j $(NUM_CORES) -f tb/tallapoosa_sd_tb.f tb/models/ICGx1_ASAP7_75t_R.sv \
   --top-module tallapoosa_sd_tb
+# Builds for short runs skip the C++ optimizer: compile time, not run time, sets their cost
+QUICK_BUILD = -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 .PHONY: bench kother
 bench:
@@ -144,14 +146,14 @@ kother:
 	@mkdir -p $(BENCH_DIR)
 	@for k in 16 24; do \
 	  echo "kother: building at K=$$k"; \
-	  $(VERILATOR_BENCH) -DTSD_K=$$k -Mdir $(BENCH_DIR)/k$$k -o sim > $(BENCH_DIR)/k$$k.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k$$k.build.log; exit 1; }; \
+	  $(VERILATOR_BENCH) $(QUICK_BUILD) -DTSD_K=$$k -Mdir $(BENCH_DIR)/k$$k -o sim > $(BENCH_DIR)/k$$k.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k$$k.build.log; exit 1; }; \
 	  $(BENCH_DIR)/k$$k/sim +verilator+quiet +test=kother +case=k$$k > $(BENCH_DIR)/kother_k$$k.log 2>&1; \
 	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" $(BENCH_DIR)/kother_k$$k.log | tail -1); \
 	  echo "kother: K=$$k: $${result:-no verdict}"; \
 	  [ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
 
-# The bench on a copy whose vector buffer enables macros 0 and 1 on a read of the other bank, which must fail
+# The workload on a copy whose vector buffer enables macros 2 and 3 on a read of the other bank, which must fail
 ENABLE_BAD_DIR = $(BENCH_DIR)/enable_bad
 
 .PHONY: enable-check-bad
@@ -160,12 +162,12 @@ enable-check-bad:
 	@cp -r rtl tb tests $(ENABLE_BAD_DIR)/
 	@cd $(ENABLE_BAD_DIR) && patch -s -p1 < $(CURDIR)/tests/faults/vector_read_bank_stuck.patch
 	@echo "enable-check-bad: building the patched copy in $(ENABLE_BAD_DIR)"
-	@cd $(ENABLE_BAD_DIR) && $(VERILATOR_BENCH) -Mdir obj -o sim > build.log 2>&1 || { tail -20 build.log; exit 1; }
-	@cd $(ENABLE_BAD_DIR) && obj/sim +verilator+quiet +test=windows > windows.log 2>&1; \
-	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" windows.log | tail -1); \
-	  grep -m 3 "FAIL enable" windows.log; \
-	  if [ "$$result" = "BENCH FAIL" ] && grep -q "FAIL enable: macro [01] (vector bank 0 row 0" windows.log; then \
-	    echo "enable-check-bad: PASS, the enable check failed the run on the extra read enable"; \
+	@cd $(ENABLE_BAD_DIR) && $(VERILATOR_BENCH) $(QUICK_BUILD) -Mdir obj -o sim > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	@cd $(ENABLE_BAD_DIR) && obj/sim +verilator+quiet +test=workload > workload.log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" workload.log | tail -1); \
+	  grep -m 3 "FAIL enable" workload.log; \
+	  if [ "$$result" = "BENCH FAIL" ] && grep -q "FAIL enable: macro [23] (vector bank 0 row 1" workload.log; then \
+	    echo "enable-check-bad: PASS, the enable check failed the workload on the extra read enable"; \
 	  else \
 	    echo "enable-check-bad: FAIL, the run ended in $${result:-no verdict} without the enable failure"; exit 1; \
 	  fi

@@ -216,11 +216,14 @@ Throughput
 ~~~~~~~~~~
 
 With data, priors and credits there, the block delivers one LLR beat every
-eight cycles. The bench figure ``cycles_per_vector`` is measured over all
-three passes of one 1,024-vector window, from the first accepted LLR data beat
-to the last, divided by the number of data beats less one, with the decoder
-holding ``llr_ready`` low in random bursts and returning each prior a fixed
-delay after the LLR that it depends on. The limit is 8.0.
+eight cycles, across pass and window boundaries. While a window's passes run,
+the next window loads into the other bank, so its first vector can issue in
+the slot after the last vector of the window before. The bench figure
+``cycles_per_vector`` is measured over three back-to-back 1,024-vector windows
+of three passes each, each with its own configuration, from the first
+accepted LLR data beat to the last, divided by the number of data beats less
+one. The decoder holds ``llr_ready`` low in random bursts and returns each
+prior a fixed delay after the LLR that it depends on. The limit is 8.0.
 
 Reset
 -----

@@ -98,7 +98,12 @@ class Case:
 
 def workload(case):
     case.config(3, 1024, 7, 1, 127, 1)
-    case.window(1024, 160)
+
+    # each window's packet arrives among the vectors of the window before,
+    # so every window starts with a new configuration
+    case.window(1024, 160, {600: [lambda: case.config(3, 1024, 6, 0, 100, 1)]})
+    case.window(1024, 150, {300: [lambda: case.config(3, 1024, 8, 1, 90, 1)]})
+    case.window(1024, 170)
 
 
 def windows(case):

@@ -6,9 +6,9 @@ module tallapoosa_sd_tb;
   timeprecision 1ps;
 
   // case store sizes
-  localparam int QR_DEPTH = 4096;
-  localparam int OUT_DEPTH = 8192;
-  localparam int PRI_DEPTH = 4096;
+  localparam int QR_DEPTH = 8192;
+  localparam int OUT_DEPTH = 16384;
+  localparam int PRI_DEPTH = 8192;
 
   // figures of the interface description
   localparam int MACROS = 34;
@@ -26,6 +26,7 @@ module tallapoosa_sd_tb;
   localparam int FAILURES_SHOWN = 20;
   localparam int PRIOR_DELAY = 40;
   localparam int WORKLOAD_TAIL = 16;
+  localparam int WINDOWS_SHOWN = 16;
 
   // ports
   logic                clk;
@@ -127,6 +128,10 @@ module tallapoosa_sd_tb;
   longint      first_data_cycle;
   longint      last_data_cycle;
   bit          producing;
+  int          window_count;
+  int          window_beats [WINDOWS_SHOWN];
+  longint      window_first [WINDOWS_SHOWN];
+  longint      window_last [WINDOWS_SHOWN];
 
   // llr_ready pattern
   bit          ready_hold;
@@ -276,7 +281,9 @@ module tallapoosa_sd_tb;
     if (!finished) begin
       failures = errors + qr_violations + pri_violations + llr_violations;
 `ifdef TSD_ENABLE_CHECK
-      failures = failures + enable_check.report();
+      -> enable_check.report_request;
+      wait (enable_check.report_done);
+      failures = failures + enable_check.report_failures;
 `endif
       note($sformatf("totals: %0d QR beats taken, %0d output beats checked, %0d prior beats taken, %0d failures",
                      total_qr_taken + qr_taken, total_beats_checked + out_index, total_pri_taken + pri_taken,
@@ -359,6 +366,10 @@ module tallapoosa_sd_tb;
       if (llr_echo) begin
         headers_seen = headers_seen + 1;
         producing = llr_data[3:2] < llr_data[5:4];
+        if (llr_data[3:2] == 2'd1 && window_count < WINDOWS_SHOWN) begin
+          window_beats[window_count] = 0;
+          window_count = window_count + 1;
+        end
         note($sformatf("%s header at beat %0d: %s", case_name, out_index, header_text(llr_data)));
       end else begin
         if (data_beats == 0) begin
@@ -366,6 +377,13 @@ module tallapoosa_sd_tb;
         end
         last_data_cycle = cycle;
         data_beats = data_beats + 1;
+        if (window_count > 0) begin
+          if (window_beats[window_count - 1] == 0) begin
+            window_first[window_count - 1] = cycle;
+          end
+          window_last[window_count - 1] = cycle;
+          window_beats[window_count - 1] = window_beats[window_count - 1] + 1;
+        end
         if (producing && pri_enable) begin
           schedule_prior();
         end
@@ -573,6 +591,7 @@ module tallapoosa_sd_tb;
     out_index = 0;
     data_beats = 0;
     headers_seen = 0;
+    window_count = 0;
     producing = 1'b0;
     prior_index = 0;
     qr_next = 0;
@@ -659,17 +678,37 @@ module tallapoosa_sd_tb;
     wait_case_done();
   endtask
 
-  // test workload: throughput over three passes of one full window
+  // test workload: throughput over three back-to-back windows of three passes each
   task automatic test_workload();
     real cycles_per_vector;
     set_traffic(0, 0, 1, 16, 1, 50, WORKLOAD_TAIL, PRIOR_DELAY, PRIOR_DELAY);
+`ifdef TSD_ENABLE_CHECK
+    enable_check.require_every = 1'b1;
+`endif
     power_up(16);
     run_case("workload");
     if (data_beats < 2) begin
       fail("workload: fewer than two LLR data beats, no figure");
       finish_run(1'b0);
     end
+
+    // show each window's share and the gap at each window switch
+    for (int w = 0; w < window_count; w++) begin
+      if (window_beats[w] > 1) begin
+        note($sformatf("workload window %0d: %0d LLR data beats in %0d cycles, %0.3f cycles per vector", w,
+                       window_beats[w], window_last[w] - window_first[w],
+                       real'(window_last[w] - window_first[w]) / real'(window_beats[w] - 1)));
+      end
+      if (w > 0 && window_beats[w] > 0 && window_beats[w - 1] > 0) begin
+        note($sformatf("workload window switch %0d to %0d: %0d cycles from the last data beat to the next", w - 1, w,
+                       window_first[w] - window_last[w - 1]));
+      end
+    end
+
+    // The figure spans the whole run, window switches included.
     cycles_per_vector = real'(last_data_cycle - first_data_cycle) / real'(data_beats - 1);
+    note($sformatf("workload: %0d windows, %0d LLR data beats from cycle %0d to %0d", window_count, data_beats,
+                   first_data_cycle, last_data_cycle));
     $display("FIGURE cycles_per_vector %0.3f", cycles_per_vector);
     if (cycles_per_vector > VECTOR_CYCLES_LIMIT) begin
       fail($sformatf("cycles_per_vector %0.3f is over %0.1f", cycles_per_vector, VECTOR_CYCLES_LIMIT));
@@ -925,6 +964,7 @@ module tallapoosa_sd_tb;
     out_index = 0;
     data_beats = 0;
     headers_seen = 0;
+    window_count = 0;
     producing = 1'b0;
     ready_hold = 1'b0;
     pri_enable = 1'b0;
@@ -954,7 +994,7 @@ module tallapoosa_sd_tb;
     end
     watchdog_cycles = 0;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
-      watchdog_cycles = test_name == "workload" || test_name == "backpressure" ? 80000 : 40000;
+      watchdog_cycles = test_name == "workload" ? 120000 : test_name == "backpressure" ? 80000 : 40000;
     end
 
     // seed each agent's generator

@@ -39,8 +39,9 @@ module tsd_macro_enable_check (
   bit       armed [3];
   longint   checked [3];
   longint   active [3];
-  logic [MACROS-1:0] seen_read;
-  logic [MACROS-1:0] seen_write;
+  longint   reads [MACROS];
+  longint   writes [MACROS];
+  bit       require_every;
   int       violations;
 
   for (genvar b = 0; b < 2; b++) begin : vector_bank
@@ -116,8 +117,11 @@ module tsd_macro_enable_check (
 
   initial begin
     violations = 0;
-    seen_read = '0;
-    seen_write = '0;
+    require_every = 1'b0;
+    for (int index = 0; index < MACROS; index++) begin
+      reads[index] = 0;
+      writes[index] = 0;
+    end
     for (int i = 0; i < 3; i++) begin
       armed[i] = 1'b0;
       checked[i] = 0;
@@ -266,8 +270,8 @@ module tsd_macro_enable_check (
         if (expected_ce === 1'b1) begin
           access[buffer] = 1'b1;
           if (last[buffer].bist_mode === 1'b0) begin
-            seen_read[index] = seen_read[index] | ~we;
-            seen_write[index] = seen_write[index] | we;
+            reads[index] = reads[index] + (we ? 0 : 1);
+            writes[index] = writes[index] + (we ? 1 : 0);
           end
         end
       end
@@ -286,11 +290,11 @@ module tsd_macro_enable_check (
     end
   end
 
-  function automatic string list_text(logic [MACROS-1:0] seen, int first, int count);
+  function automatic string list_text(ref longint counts [MACROS], input int first, input int count);
     string text;
     text = "";
     for (int index = first; index < first + count; index++) begin
-      if (!seen[index]) begin
+      if (counts[index] == 0) begin
         text = {text, text == "" ? "" : " ", $sformatf("%0d", index)};
       end
     end
@@ -303,6 +307,7 @@ module tsd_macro_enable_check (
     int    firsts [3];
     int    counts [3];
     int    failures;
+    string unused;
     names = '{"vector", "R", "prior"};
     firsts = '{0, RMATRIX_BASE, PRIOR_BASE};
     counts = '{RMATRIX_BASE, PRIOR_BASE - RMATRIX_BASE, MACROS - PRIOR_BASE};
@@ -311,14 +316,47 @@ module tsd_macro_enable_check (
       $display("enable check: %s buffer, %0d macros, %0d cycles checked, %0d with an access", names[i], counts[i],
                checked[i], active[i]);
       $display("enable check: %s buffer, macros never read: %s, never written: %s", names[i],
-               list_text(seen_read, firsts[i], counts[i]), list_text(seen_write, firsts[i], counts[i]));
+               list_text(reads, firsts[i], counts[i]), list_text(writes, firsts[i], counts[i]));
       if (checked[i] == 0) begin
         $display("enable check: FAIL, no cycle of the %s buffer was checked", names[i]);
         failures = failures + 1;
       end
     end
+
+    // functional reads and writes of each macro, BIST cycles left out
+    for (int index = 0; index < MACROS; index++) begin
+      $display("enable check: %s, %0d functional reads, %0d functional writes", macro_text(index), reads[index],
+               writes[index]);
+    end
+    if (require_every) begin
+      unused = "";
+      for (int index = 0; index < MACROS; index++) begin
+        if (reads[index] == 0 || writes[index] == 0) begin
+          unused = {unused, unused == "" ? "" : " ", $sformatf("%0d", index)};
+        end
+      end
+      if (unused != "") begin
+        $display("enable check: FAIL, this run must read and write every macro, but macros %s were not", unused);
+        failures = failures + 1;
+      end else begin
+        $display("enable check: every macro was read and written in functional mode");
+      end
+    end
     $display("enable check: %0d violations", violations);
     return failures;
   endfunction
+
+  // Report once on the bench's request
+  // The bench ends its run from many places, and a copy of the report inlined at each made its build take
+  // half an hour, so the report runs in this one process.
+  event report_request;
+  bit   report_done;
+  int   report_failures;
+
+  always begin
+    @(report_request);
+    report_failures = report();
+    report_done = 1'b1;
+  end
 
 endmodule
