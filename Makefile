@@ -247,29 +247,31 @@ units:
 	TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_PICTURE=$(RESULTS)/units.png TSD_REPORT=$(RESULTS)/units.txt \
 	  TSD_THREADS=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -python -no_init scripts/unit_picture.py
 
-# Everything that CI runs, in two groups side by side
-# The layout group keeps the pinned thread count of every recorded run, so that its layout repeats exactly;
-# the bench group takes the rest of the machine's 15 cores.
+# Everything that CI runs, in three groups side by side
+# The layout group keeps the pinned thread count of every recorded run, so that its layout repeats exactly.
+# Sign-off's function checks and the own bench checks share the rest of the machine's 15 cores.
 CI_DIR = build/ci
-BENCH_CORES = 6
+FUNCTION_CORES = 5
+BENCH_CORES = 2
+CI_GROUPS = function:signoff-function:$(FUNCTION_CORES) bench:ci-bench:$(BENCH_CORES) layout:ci-layout:$(NUM_CORES)
 
 .PHONY: ci-bench ci-layout
-ci-bench: lint model signoff-function kother xcheck enable-check-bad
+ci-bench: lint model kother xcheck enable-check-bad
 
 ci-layout: place check-floorplan early final check-layout routed-gate routed-gate-bad check-clock equivalence scan-shift
 
 ci: tools-check
 	@mkdir -p $(CI_DIR)
-	@echo "ci: bench group ($(BENCH_CORES) cores) and layout group ($(NUM_CORES) cores) side by side, logs in $(CI_DIR)"
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory ci-bench NUM_CORES=$(BENCH_CORES) > $(CI_DIR)/bench.log 2>&1 & bench=$$!; \
-	$(MAKE) --no-print-directory ci-layout NUM_CORES=$(NUM_CORES) > $(CI_DIR)/layout.log 2>&1 & layout=$$!; \
-	wait $$bench; bench_status=$$?; \
-	echo "ci: bench group ended (exit $$bench_status) after $$(( $$(date +%s) - start )) s"; \
-	wait $$layout; layout_status=$$?; \
-	echo "ci: layout group ended (exit $$layout_status) after $$(( $$(date +%s) - start )) s"; \
-	echo "===== bench group"; cat $(CI_DIR)/bench.log; \
-	echo "===== layout group"; cat $(CI_DIR)/layout.log; \
-	[ $$bench_status -eq 0 ] || { echo "ci: FAIL in the bench group"; exit 1; }; \
-	[ $$layout_status -eq 0 ] || { echo "ci: FAIL in the layout group"; exit 1; }
+	@echo "ci: groups $(CI_GROUPS) (name:target:cores) side by side, logs in $(CI_DIR)"
+	@start=$$(date +%s); pids=""; \
+	for group in $(CI_GROUPS); do \
+	  IFS=: read name target cores <<< "$$group"; \
+	  ( $(MAKE) --no-print-directory $$target NUM_CORES=$$cores > $(CI_DIR)/$$name.log 2>&1; status=$$?; \
+	    echo "ci: $$name group ended (exit $$status) after $$(( $$(date +%s) - start )) s"; exit $$status ) & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(foreach group,$(CI_GROUPS),$(firstword $(subst :, ,$(group)))); \
+	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	for group in $(CI_GROUPS); do name=$${group%%:*}; echo "===== $$name group"; cat $(CI_DIR)/$$name.log; done; \
+	echo "ci: all groups ended after $$(( $$(date +%s) - start )) s"; \
+	[ -z "$$failed" ] || { echo "ci: FAIL in the group(s)$$failed"; exit 1; }
 	@echo "ci: PASS"
