@@ -1,6 +1,7 @@
-# Hand-off views of one corner
+# Hand-off views of one corner and mode
 
-# Environment: TSD_ROUTED_ODB, TSD_CORNER (slow or fast), TSD_SPEF, TSD_SDC, TSD_LIB, FLOW_HOME, and TSD_LEF if the abstract is to be written.
+# Environment: TSD_ROUTED_ODB, TSD_CORNER (slow or fast), TSD_SPEF, TSD_SDC, TSD_LIB, TSD_LIBRARY, FLOW_HOME,
+# and TSD_LEF if the abstract is to be written.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner $::env(TSD_CORNER)
@@ -30,9 +31,28 @@ set ::clock_tree_built 1
 read_sdc $::env(TSD_SDC)
 set_propagated_clock [all_clocks]
 
+# Asynchronous inputs, which the SDC bounds by a maximum delay from the pin and nothing else
+# The model gets no setup arc for them: the writer would time them against clk, which the block never does,
+# and the bound lies wholly inside the block.
+set in [open $::env(TSD_SDC)]
+set sdc [string map [list "\\\n" ""] [read $in]]
+close $in
+set asynchronous {}
+foreach {line from} [regexp -all -inline -line {^set_max_delay -ignore_clock_latency\s+-from (.*) [\d.]+$} $sdc] {
+  foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+    lappend asynchronous $port
+  }
+}
+if {![llength $asynchronous]} {
+  puts "handoff: FAIL, $::env(TSD_SDC) bounds no asynchronous input"
+  exit 1
+}
+set_false_path -setup -from [get_ports $asynchronous]
+puts "handoff: no arcs from [join [lsort $asynchronous] {, }]"
+
 # Views
-write_timing_model -library_name tallapoosa_sd_$corner $::env(TSD_LIB)
-puts "handoff: wrote $::env(TSD_LIB)"
+write_timing_model -library_name $::env(TSD_LIBRARY) $::env(TSD_LIB)
+puts "handoff: wrote $::env(TSD_LIB), library $::env(TSD_LIBRARY)"
 if {[info exists ::env(TSD_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(TSD_LEF)
   puts "handoff: wrote $::env(TSD_LEF)"
