@@ -36,8 +36,8 @@ help:
 	@echo "make handoff            GDS, netlist, LEF abstract, Liberty per corner, SPEF, SDC and BIST map"
 	@echo "make handoff-views      the same from the layout in build/flow as it stands, without the flow"
 	@echo "make views              the LEF and the Liberty files from build/handoff into views/"
-	@echo "make handoff-check      read-back of views/ in a top of two copies: pin edges, model against flat timing"
-	@echo "make handoff-check-bad  the same on a model without one arc and a LEF with one moved pin, which must fail"
+	@echo "make handoff-check      read-back of views/ in a top of two copies: pin edges, models against flat timing in every mode"
+	@echo "make handoff-check-bad  the same on broken models and a LEF with one moved pin, and the bound check on the bist model, which must fail"
 	@echo "make ci                 everything that CI runs"
 
 # Flow
@@ -52,10 +52,11 @@ include tools/scan.mk
 include tools/handoff.mk
 
 # Committed views, copied from the hand-off
-VIEW_FILES = tallapoosa_sd.lef tallapoosa_sd_slow.lib tallapoosa_sd_fast.lib
+VIEW_FILES = tallapoosa_sd.lef $(foreach corner,$(HANDOFF_CORNERS),tallapoosa_sd_$(corner).lib)
 READBACK_DIR = $(HANDOFF_DIR)/readback
-READBACK = TSD_LEF=views/tallapoosa_sd.lef TSD_LIB=views/tallapoosa_sd_slow.lib TSD_LIB_FAST=views/tallapoosa_sd_fast.lib \
-  TSD_TOP=readback/readback_top.v TSD_SDC=$(HANDOFF_DIR)/tallapoosa_sd_func.sdc TSD_FLAT=$(READBACK_DIR)/flat_ports.csv
+READBACK_FLAT = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/flat_ports_$(mode)_$(corner).csv))
+READBACK = TSD_LEF=views/tallapoosa_sd.lef TSD_TOP=readback/readback_top.v TSD_MODES="$(HANDOFF_MODES)" \
+  TSD_SDCS="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/tallapoosa_sd_$(mode).sdc)" TSD_FLAT=$(READBACK_DIR)/flat_ports
 
 .PHONY: views handoff-check handoff-check-bad
 views:
@@ -65,45 +66,69 @@ views:
 	@mkdir -p views
 	@for view in $(VIEW_FILES); do cp $(HANDOFF_DIR)/$$view views/$$view && echo "views: views/$$view"; done
 
-# Port slack of the flat netlist at the slow corner, with and without the input drivers
-$(READBACK_DIR)/flat_ports.csv: $(HANDOFF_DIR)/tallapoosa_sd.v $(HANDOFF_DIR)/tallapoosa_sd.spef $(HANDOFF_DIR)/tallapoosa_sd_func.sdc \
-  $(HANDOFF_RAW)/views.sdc readback/flat_ports.tcl scripts/read_kit.tcl
+# Port slack of the flat netlist in one mode at one corner (flat_ports_func_slow.csv), with and without the input drivers
+$(READBACK_DIR)/flat_ports_%.csv: $(HANDOFF_DIR)/tallapoosa_sd.v $(HANDOFF_DIR)/tallapoosa_sd.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/tallapoosa_sd_$(mode).sdc $(HANDOFF_RAW)/views_$(mode).sdc) \
+  readback/flat_ports.tcl scripts/read_kit.tcl
 	@mkdir -p $(READBACK_DIR)
-	@echo "handoff-check: flat port timing of the routed netlist, about 3 minutes"
-	@TSD_NETLIST=$(HANDOFF_DIR)/tallapoosa_sd.v TSD_SPEF=$(HANDOFF_DIR)/tallapoosa_sd.spef TSD_SDC=$(HANDOFF_DIR)/tallapoosa_sd_func.sdc \
-	  TSD_VIEWS_SDC=$(HANDOFF_RAW)/views.sdc TSD_OUT=$@.part sta -no_init -exit readback/flat_ports.tcl \
-	  > $(READBACK_DIR)/flat_ports.log 2>&1 || { tail -5 $(READBACK_DIR)/flat_ports.log; echo "handoff-check: FAIL, no flat port timing"; exit 1; }
-	@grep "^flat_ports:" $(READBACK_DIR)/flat_ports.log
+	@echo "handoff-check: flat port timing of the routed netlist, $(word 1,$(subst _, ,$*)) mode at the $(word 2,$(subst _, ,$*)) corner, about 3 minutes"
+	@TSD_NETLIST=$(HANDOFF_DIR)/tallapoosa_sd.v TSD_SPEF=$(HANDOFF_DIR)/tallapoosa_sd.spef \
+	  TSD_SDC=$(HANDOFF_DIR)/tallapoosa_sd_$(word 1,$(subst _, ,$*)).sdc TSD_VIEWS_SDC=$(HANDOFF_RAW)/views_$(word 1,$(subst _, ,$*)).sdc \
+	  TSD_CORNER=$(word 2,$(subst _, ,$*)) TSD_OUT=$@.part sta -no_init -exit readback/flat_ports.tcl > $(READBACK_DIR)/flat_ports_$*.log 2>&1 \
+	  || { tail -5 $(READBACK_DIR)/flat_ports_$*.log; echo "handoff-check: FAIL, no flat port timing for $*"; exit 1; }
+	@grep "^flat_ports:" $(READBACK_DIR)/flat_ports_$*.log
 	@mv $@.part $@
 
-# Two copies of the block from its committed LEF and slow model, read back against the plan and the flat netlist
-handoff-check: $(READBACK_DIR)/flat_ports.csv
+# Two copies of the block from its committed LEF and models, read back against the plan and the flat netlist,
+# one corner a session and every mode
+handoff-check: $(READBACK_FLAT)
 	@$(PYTHON) readback/make_top.py views/tallapoosa_sd.lef $(READBACK_DIR)/readback_top.v
 	@cmp -s $(READBACK_DIR)/readback_top.v readback/readback_top.v \
 	  || { echo "handoff-check: FAIL, readback/readback_top.v is not what make_top.py writes from views/tallapoosa_sd.lef"; exit 1; }
-	@$(READBACK) TSD_OUT=$(READBACK_DIR)/ports.csv openroad -no_init -exit readback/readback.tcl > $(READBACK_DIR)/readback.log 2>&1; \
-	status=$$?; grep -E "^(FAIL|readback:)|\|" $(READBACK_DIR)/readback.log || tail -5 $(READBACK_DIR)/readback.log; \
-	[ $$status -eq 0 ] || { echo "handoff-check: FAIL"; exit 1; }
+	@failed=; for corner in $(HANDOFF_CORNERS); do \
+	  $(READBACK) TSD_CORNER=$$corner TSD_LIB=views/tallapoosa_sd_$$corner.lib TSD_OUT=$(READBACK_DIR)/ports \
+	    openroad -no_init -exit readback/readback.tcl > $(READBACK_DIR)/readback_$$corner.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|readback:)|\|" $(READBACK_DIR)/readback_$$corner.log || tail -5 $(READBACK_DIR)/readback_$$corner.log; \
+	  [ $$status -eq 0 ] || failed="$$failed $$corner"; \
+	done; \
+	[ -z "$$failed" ] || { echo "handoff-check: FAIL at the corners:$$failed"; exit 1; }
 
-# The same on a model without one arc and on an abstract with one pin on the wrong edge, which must both fail
-handoff-check-bad: $(READBACK_DIR)/flat_ports.csv
+# Bad views, each of which the read-back or the bound check must refuse
+READBACK_BAD = $(READBACK) TSD_MODES=func TSD_SDCS=$(HANDOFF_DIR)/tallapoosa_sd_func.sdc TSD_OUT=$(READBACK_DIR)/bad_ports
+handoff-check-bad: $(READBACK_DIR)/flat_ports_func_slow.csv $(READBACK_DIR)/flat_ports_func_fast.csv
 	@$(PYTHON) readback/break_views.py drop-arc views/tallapoosa_sd_slow.lib qr_valid hold_rising $(READBACK_DIR)/dropped_arc.lib
+	@$(PYTHON) readback/break_views.py move-arc views/tallapoosa_sd_fast.lib llr_ready hold_rising -20 $(READBACK_DIR)/moved_arc.lib
+	@$(PYTHON) readback/break_views.py copy-arc views/tallapoosa_sd_slow.lib qr_valid setup_rising rst_n $(READBACK_DIR)/reset_arc.lib
 	@$(PYTHON) readback/break_views.py move-pin views/tallapoosa_sd.lef llr_valid $(READBACK_DIR)/moved_pin.lef
-	@$(READBACK) TSD_LIB=$(READBACK_DIR)/dropped_arc.lib TSD_OUT=$(READBACK_DIR)/bad_ports.csv \
-	  openroad -no_init -exit readback/readback.tcl > $(READBACK_DIR)/dropped_arc.log 2>&1; \
-	status=$$?; grep -E "^FAIL|readback: (PASS|FAIL)" $(READBACK_DIR)/dropped_arc.log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL  arcs: qr_valid has no hold arc" $(READBACK_DIR)/dropped_arc.log; then \
-	  echo "handoff-check-bad: PASS, the read-back refused the model without qr_valid's hold arc"; \
+	@failed=; while IFS='|' read name corner lib lef expected what; do \
+	  $(READBACK_BAD) TSD_CORNER=$$corner TSD_LIB=$$lib TSD_LEF=$$lef \
+	    openroad -no_init -exit readback/readback.tcl > $(READBACK_DIR)/$$name.log 2>&1; \
+	  status=$$?; grep -E "^FAIL|readback: (PASS|FAIL)" $(READBACK_DIR)/$$name.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  $$expected" $(READBACK_DIR)/$$name.log; then \
+	    echo "handoff-check-bad: PASS, the read-back refused $$what"; \
+	  else \
+	    echo "handoff-check-bad: FAIL, the read-back took $$what"; failed=1; \
+	  fi; \
+	done <<< "$$(printf '%s\n' \
+	  "dropped_arc|slow|$(READBACK_DIR)/dropped_arc.lib|views/tallapoosa_sd.lef|func slow, arcs: qr_valid has no hold arc|the slow model without qr_valid's hold arc" \
+	  "moved_arc|fast|$(READBACK_DIR)/moved_arc.lib|views/tallapoosa_sd.lef|func fast, agree: llr_ready hold|the fast model with llr_ready's hold arc 20 ps less" \
+	  "reset_arc|slow|$(READBACK_DIR)/reset_arc.lib|views/tallapoosa_sd.lef|func slow, arcs: the model has an arc on rst_n|the slow model with a setup arc on rst_n" \
+	  "moved_pin|slow|views/tallapoosa_sd_slow.lib|$(READBACK_DIR)/moved_pin.lef|pins: llr_valid is on M4 at the west edge|the abstract with llr_valid on the west edge")"; \
+	[ -z "$$failed" ] || exit 1
+	@$(PYTHON) readback/model_bound.py $(HANDOFF_RAW)/bist_slow.lib $(HANDOFF_RAW)/func_slow.lib; \
+	if [ $$? -eq 1 ]; then \
+	  echo "handoff-check-bad: PASS, the bound check refused the bist model as a bound of the func model"; \
 	else \
-	  echo "handoff-check-bad: FAIL, the read-back took the model without qr_valid's hold arc"; exit 1; \
+	  echo "handoff-check-bad: FAIL, the bound check took the bist model as a bound of the func model"; exit 1; \
 	fi
-	@$(READBACK) TSD_LEF=$(READBACK_DIR)/moved_pin.lef TSD_OUT=$(READBACK_DIR)/bad_ports.csv \
-	  openroad -no_init -exit readback/readback.tcl > $(READBACK_DIR)/moved_pin.log 2>&1; \
-	status=$$?; grep -E "^FAIL|readback: (PASS|FAIL)" $(READBACK_DIR)/moved_pin.log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL  pins: llr_valid is on M4 at the west edge" $(READBACK_DIR)/moved_pin.log; then \
-	  echo "handoff-check-bad: PASS, the read-back refused the abstract with llr_valid on the west edge"; \
+	@$(PYTHON) readback/break_views.py copy-arc $(HANDOFF_RAW)/func_slow.lib qr_valid setup_rising rst_n $(READBACK_DIR)/reset_arc_raw.lib
+	@rm -f $(READBACK_DIR)/reset_arc_titled.lib; \
+	$(PYTHON) scripts/lib_header.py $(READBACK_DIR)/reset_arc_raw.lib $(HANDOFF_RAW)/views_func.sdc func slow \
+	  "$$(cat $(HANDOFF_RAW)/layout.txt)" $(READBACK_DIR)/reset_arc_titled.lib; \
+	if [ $$? -eq 1 ] && [ ! -e $(READBACK_DIR)/reset_arc_titled.lib ]; then \
+	  echo "handoff-check-bad: PASS, the title step refused a written model with an arc on rst_n"; \
 	else \
-	  echo "handoff-check-bad: FAIL, the read-back took the abstract with llr_valid on the west edge"; exit 1; \
+	  echo "handoff-check-bad: FAIL, the title step took a written model with an arc on rst_n"; exit 1; \
 	fi
 
 # Lint
@@ -197,6 +222,7 @@ early: place
 # The whole sign-off run on the final layout and its views, then the own scripts
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full
+	$(MAKE) --no-print-directory -j $(words $(READBACK_FLAT)) $(READBACK_FLAT)
 	$(MAKE) --no-print-directory xcheck check-layout check-clock routed-gate equivalence scan-shift handoff-check
 
 tools-check:

@@ -1,7 +1,7 @@
 # Port slack of the flat netlist
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-foreach name {TSD_NETLIST TSD_SPEF TSD_SDC TSD_VIEWS_SDC TSD_OUT} {
+foreach name {TSD_NETLIST TSD_SPEF TSD_SDC TSD_VIEWS_SDC TSD_CORNER TSD_OUT} {
   if {![info exists ::env($name)]} {
     puts "flat_ports: FAIL, $name is not set"
     exit 1
@@ -9,13 +9,29 @@ foreach name {TSD_NETLIST TSD_SPEF TSD_SDC TSD_VIEWS_SDC TSD_OUT} {
 }
 source $root/scripts/read_kit.tcl
 
-# Routed netlist at the slow corner, with the SDC that the timing model was written from
-read_kit slow
+# Routed netlist at one corner, with the mode's SDC less its input drivers, as the timing model was written
+set corner $::env(TSD_CORNER)
+read_kit $corner
 read_verilog $::env(TSD_NETLIST)
 link_design tallapoosa_sd
 read_spef $::env(TSD_SPEF)
 read_sdc $::env(TSD_VIEWS_SDC)
-puts "flat_ports: read $::env(TSD_NETLIST), $::env(TSD_SPEF) and $::env(TSD_VIEWS_SDC)"
+puts "flat_ports: read $::env(TSD_NETLIST), $::env(TSD_SPEF) and $::env(TSD_VIEWS_SDC) at the $corner corner"
+
+# Clock gates held open by the mode
+# The kit's clock gate has a conditional falling arc from CLK to GCLK beside its plain arc. Once the test enable is
+# constant 1, the timer drops the plain arc, so no rising edge passes and every register behind the gate goes
+# untimed. Such an enable is held at 0 here instead, which lets the gate pass the clock as in the functional modes.
+set held {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend held $pin
+  }
+}
+if {[llength $held]} {
+  set_case_analysis 0 $held
+}
+puts "flat_ports: [llength $held] clock gates whose test enable the mode holds at 1, timed with it at 0"
 
 # Reference register of the budgets, as the mode SDC names it
 set in [open $::env(TSD_SDC)]

@@ -2,7 +2,7 @@
 
 package require json
 set root [file normalize [file join [file dirname [info script]] ..]]
-foreach name {TSD_LEF TSD_LIB TSD_TOP TSD_SDC TSD_FLAT TSD_OUT} {
+foreach name {TSD_LEF TSD_LIB TSD_CORNER TSD_TOP TSD_MODES TSD_SDCS TSD_FLAT TSD_OUT} {
   if {![info exists ::env($name)]} {
     puts "readback: FAIL, $name is not set"
     exit 1
@@ -11,27 +11,29 @@ foreach name {TSD_LEF TSD_LIB TSD_TOP TSD_SDC TSD_FLAT TSD_OUT} {
 source $root/flow/plan.tcl
 source $root/scripts/read_kit.tcl
 
-# Agreement of the model with the flat netlist, in ps
+# Agreement of the model with the flat netlist, in ps, at either corner and in every mode
 # The model comes from the router's timer, whose delay calculation gives some input paths of the flat netlist up
 # to 35 ps more hold and setup need than OpenSTA does. A model more pessimistic than the flat netlist costs the top
-# margin but hides no miss, so it may stand up to 40 ps off; in the optimistic direction 5 ps (0.7% of the period)
-# is allowed. The count of port checks more than 5 ps off and the widest of them are printed.
+# margin but hides no miss, so it may stand up to 40 ps off; in the optimistic direction 5 ps (0.7% of the
+# functional period) is allowed. The count of port checks more than 5 ps off and the widest of them are printed.
 set optimism 5.0
 set pessimism 40.0
 
 set failures 0
+set context ""
 proc fail {message} {
-  puts "FAIL  $message"
+  puts "FAIL  $::context$message"
   incr ::failures
 }
 
-# Kit, the block's views and the top
-read_kit slow 1
+# Kit of the corner, the block's views and the top
+set corner $::env(TSD_CORNER)
+read_kit $corner 1
 read_lef $::env(TSD_LEF)
 read_liberty $::env(TSD_LIB)
 read_verilog $::env(TSD_TOP)
 link_design readback_top
-puts "readback: $::env(TSD_LEF) and $::env(TSD_LIB) in $::env(TSD_TOP)"
+puts "readback: $::env(TSD_LEF) and $::env(TSD_LIB) in $::env(TSD_TOP), $corner corner"
 
 # Planned edge of each port from the interface's port table
 set edges {}
@@ -187,78 +189,15 @@ foreach copy {west east} {
     [expr {double([$box yMin]) / $unit}] [expr {double([$box xMax]) / $unit}] [expr {double([$box yMax]) / $unit}]]
 }
 
-# Budgets and clock from the mode SDC
-set in [open $::env(TSD_SDC)]
-set sdc [read $in]
-close $in
-if {![regexp -line {^create_clock -name clk -period ([\d.]+)} $sdc -> period]
-    || ![regexp -line {^set_clock_uncertainty -setup ([\d.]+) clk} $sdc -> setup_uncertainty]
-    || ![regexp -line {^set_clock_uncertainty -hold ([\d.]+) clk} $sdc -> hold_uncertainty]} {
-  fail "sdc: no clock, period or uncertainty in $::env(TSD_SDC)"
-  exit 1
-}
-set budget {}
-foreach {line kind value bound port} [regexp -all -inline -line \
-    {^set_(input|output)_delay ([-\d.]+) -clock \[get_clocks \{clk\}\] -(min|max) .*\[get_ports \{([^\}]+)\}\]$} $sdc] {
-  dict set budget $port $bound $value
-}
-set loads {}
-foreach {line value port} [regexp -all -inline -line {^set_load -pin_load ([\d.]+) \[get_ports \{([^\}]+)\}\]$} $sdc] {
-  dict set loads $port $value
-}
-puts "readback: budgets of [dict size $budget] ports, period $period ps, uncertainty $setup_uncertainty/$hold_uncertainty ps"
-
-# Flat netlist's slack and the clock arrival that the budgets count from
-set flat {}
-set in [open $::env(TSD_FLAT)]
-foreach line [split [string trim [read $in]] \n] {
-  set fields [split $line ,]
-  if {[lindex $fields 0] eq "# reference"} {
-    lassign [lrange $fields 1 end] reference early late
-  } elseif {[lindex $fields 0] ni {port}} {
-    dict set flat [lindex $fields 0] [lrange $fields 1 end]
-  }
-}
-close $in
-if {![info exists late] || ![dict size $flat]} {
-  fail "flat: no reference arrival or no ports in $::env(TSD_FLAT)"
-  exit 1
-}
-
-# Top clock, propagated: with an ideal clock the timer takes the block's clock tree delay off every check
-create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
-set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
-set_propagated_clock [get_clocks clk]
-
-# Derates of the SDC
-# The model's delay arcs are nominal, so the top's derates apply to them; its checks already hold the block's.
-set derates 0
-foreach line [split $sdc \n] {
-  if {[regexp {^set_timing_derate -(early|late) [\d.]+$} $line]} {
-    eval $line
-    incr derates
-  }
-}
-if {$derates != 2} {
-  fail "sdc: $derates global derates in $::env(TSD_SDC), wanted early and late"
-}
-
-# Slews and loads of the flat run: no driver at the inputs, the SDC's load less the register's pin at the outputs
-set register_load [get_property [lindex [get_lib_pins */DFFHQNx1_ASAP7_75t_R/D] 0] capacitance]
+# Slews at the inputs: none, as in the flat run
 foreach copy {west east} {
   foreach pin [get_pins $copy/*] {
-    set port [get_property $pin lib_pin_name]
-    if {$port eq "clk"} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
+    if {[get_property $pin lib_pin_name] ne "clk" && [get_property $pin direction] eq "input"} {
       set_assigned_transition 0 $pin
-    } elseif {[dict exists $loads $port]} {
-      set_load [expr {[dict get $loads $port] - $register_load}] [get_nets -of_objects $pin]
     }
   }
 }
+set register_load [get_property [lindex [get_lib_pins */DFFHQNx1_ASAP7_75t_R/D] 0] capacitance]
 
 # Required or arrival time at a pin on the worst path, or {} where there is no path
 proc path_time {arguments field pin} {
@@ -324,64 +263,7 @@ proc budget_slack {port direction times} {
   return [list $setup $hold]
 }
 
-# Each port of both copies by the model, against the flat netlist
-set rows {}
-set offsets {}
-set asynchronous {}
-foreach port [lsort -dictionary [dict keys $flat]] {
-  lassign [dict get $flat $port] direction flat_setup flat_hold driven_setup driven_hold
-  set west_times [boundary west/$port $direction]
-  set east_times [boundary east/$port $direction]
-  foreach west_time $west_times east_time $east_times {
-    if {($west_time eq "") != ($east_time eq "") || ($west_time ne "" && abs($west_time - $east_time) > 0.01)} {
-      fail "copies: $port times [join $west_times /] in the west copy and [join $east_times /] in the east"
-      break
-    }
-  }
-  set model [budget_slack $port $direction $west_times]
-
-  # A port that the SDC gives no budget: asynchronous or held constant
-  if {![dict exists $budget $port max]} {
-    if {$flat_setup ne "INF"} {
-      if {[lindex $west_times 0] eq ""} {
-        fail "arcs: $port has no setup arc in the model, and the flat netlist times it (max delay)"
-      }
-      lappend asynchronous [list $port $flat_setup [lindex $west_times 0]]
-    }
-    continue
-  }
-  foreach check {setup hold} flat_value [list $flat_setup $flat_hold] model_value $model {
-    if {$flat_value eq "INF" && $model_value eq ""} {
-      continue
-    }
-    if {$model_value eq ""} {
-      fail "arcs: $port has no $check arc in the model, and the flat netlist times it"
-      continue
-    }
-    if {$flat_value eq "INF"} {
-      fail "arcs: the model times $check at $port, and the flat netlist does not"
-      continue
-    }
-    set offset [expr {$model_value - $flat_value}]
-    if {![info exists most_optimistic] || $offset > [lindex $most_optimistic 0]} {
-      set most_optimistic [list $offset $port $check]
-    }
-    if {$offset > $optimism} {
-      fail [format "agree: %s %s slack %.1f ps by the model, %.1f ps flat, %.1f ps optimistic" $port $check $model_value $flat_value $offset]
-    } elseif {$offset < -$pessimism} {
-      fail [format "agree: %s %s slack %.1f ps by the model, %.1f ps flat, %.1f ps pessimistic" $port $check $model_value $flat_value [expr {-$offset}]]
-    } elseif {abs($offset) > $optimism} {
-      lappend offsets [list $port $check $model_value $flat_value $offset]
-    }
-    if {$model_value < 0} {
-      fail [format "budget: %s misses its %s budget by %.1f ps by the model" $port $check [expr {-$model_value}]]
-    }
-  }
-  lappend rows [list $port $direction [dict get $budget $port max] {*}$model $flat_setup $flat_hold $driven_setup $driven_hold]
-}
-puts "readback: timed [llength $rows] ports of each copy by the model, [llength $asynchronous] asynchronous"
-
-# Table by port group: worst slack by the model and flat, and the widest offset
+# Worst slack of a group, and the widest offset of model from flat
 proc worst {values} {
   set numbers [lsearch -all -inline -not -exact $values INF]
   set numbers [lsearch -all -inline -not -exact $numbers {}]
@@ -404,64 +286,218 @@ proc widest {pairs} {
   }
   expr {$widest eq "" ? "-" : [format %+.1f $widest]}
 }
-set groups {}
-foreach row $rows {
-  lassign $row port direction
-  regsub {\[\d+\]$} $port {} base
-  regsub {_(valid|data|first|tag|ready|echo|last|done|fail|in|out)$} $base {} prefix
-  dict lappend groups "${prefix}_* $direction" $row
-}
-set out [open $::env(TSD_OUT) w]
-puts $out "port,direction,budget,model_setup,model_hold,flat_setup,flat_hold,flat_setup_driven,flat_hold_driven"
-foreach row $rows {
-  puts $out [join $row ,]
-}
-close $out
-puts [format "%-16s %5s %6s | %13s %13s %7s | %13s %13s %7s | %13s" group ports budget \
-  "setup model" "setup flat" offset "hold model" "hold flat" offset "flat driven"]
-dict for {group members} $groups {
-  set count [llength $members]
-  set budget_value [lsort -unique [lmap row $members { format %.0f [lindex $row 2] }]]
-  set model_setup [worst [lmap row $members { lindex $row 3 }]]
-  set model_hold [worst [lmap row $members { lindex $row 4 }]]
-  set flat_setup [worst [lmap row $members { lindex $row 5 }]]
-  set flat_hold [worst [lmap row $members { lindex $row 6 }]]
-  set setup_offset [widest [lmap row $members { list [lindex $row 3] [lindex $row 5] }]]
-  set hold_offset [widest [lmap row $members { list [lindex $row 4] [lindex $row 6] }]]
-  set driven "[worst [lmap row $members { lindex $row 7 }]]/[worst [lmap row $members { lindex $row 8 }]]"
-  puts [format "%-16s %5d %6s | %13s %13s %7s | %13s %13s %7s | %13s" $group $count [join $budget_value /] \
-    $model_setup $flat_setup $setup_offset $model_hold $flat_hold $hold_offset $driven]
-}
-foreach entry $asynchronous {
-  lassign $entry port flat_setup requirement
-  puts [format "%-16s %5d %6s | flat %.1f ps under the SDC's max delay; the model holds a setup arc against clk (latest arrival %.1f ps)" \
-    $port 1 - $flat_setup $requirement]
-}
-puts "readback: [llength $offsets] port checks more than $optimism ps off the flat netlist, all on the model's pessimistic side; the widest:"
-foreach entry [lrange [lsort -real -index 4 $offsets] 0 4] {
-  lassign $entry port check model_value flat_value offset
-  puts [format "readback:   %s %s %.1f ps by the model, %.1f ps flat (%+.1f ps)" $port $check $model_value $flat_value $offset]
-}
-if {[info exists most_optimistic]} {
-  lassign $most_optimistic offset port check
-  puts [format "readback: the model's most optimistic port check is %s %s, %+.2f ps against the flat netlist" $port $check $offset]
-}
 
-# Fast model read alone
-if {[info exists ::env(TSD_LIB_FAST)]} {
-  sta::redirect_string_begin
-  set status [catch {read_liberty $::env(TSD_LIB_FAST)} message]
-  set said [string trim [sta::redirect_string_end]]
-  if {$status || [llength [get_lib_cells -quiet tallapoosa_sd_fast/tallapoosa_sd]] != 1} {
-    fail "fast: $::env(TSD_LIB_FAST) does not read: $message $said"
-  } else {
-    puts "readback: $::env(TSD_LIB_FAST) reads, with its title comment"
+# Each mode: the model against the flat netlist under that mode's SDC
+if {[llength $::env(TSD_MODES)] != [llength $::env(TSD_SDCS)] || ![llength $::env(TSD_MODES)]} {
+  fail "modes: TSD_MODES and TSD_SDCS do not pair up"
+}
+foreach mode $::env(TSD_MODES) sdc_file $::env(TSD_SDCS) {
+  set context "$mode $corner, "
+
+  # Budgets, clock and asynchronous bound from the mode SDC
+  set in [open $sdc_file]
+  set sdc [read $in]
+  close $in
+  if {![regexp -line {^create_clock -name clk -period ([\d.]+)} $sdc -> period]
+      || ![regexp -line {^set_clock_uncertainty -setup ([\d.]+) clk} $sdc -> setup_uncertainty]
+      || ![regexp -line {^set_clock_uncertainty -hold ([\d.]+) clk} $sdc -> hold_uncertainty]} {
+    fail "sdc: no clock, period or uncertainty in $sdc_file"
+    continue
+  }
+  set budget {}
+  foreach {line kind value bound port} [regexp -all -inline -line \
+      {^set_(input|output)_delay ([-\d.]+) -clock \[get_clocks \{clk\}\] -(min|max) .*\[get_ports \{([^\}]+)\}\]$} $sdc] {
+    dict set budget $port $bound $value
+  }
+  set loads {}
+  foreach {line value port} [regexp -all -inline -line {^set_load -pin_load ([\d.]+) \[get_ports \{([^\}]+)\}\]$} $sdc] {
+    dict set loads $port $value
+  }
+  set asynchronous {}
+  set max_delay {}
+  regexp -line {^set_max_delay -ignore_clock_latency\s+-from (.*) ([\d.]+)$} [string map [list "\\\n" ""] $sdc] -> from max_delay
+  if {$max_delay ne ""} {
+    foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+      lappend asynchronous $port
+    }
+  }
+  if {![llength $asynchronous]} {
+    fail "sdc: no maximum delay on asynchronous inputs in $sdc_file"
+  }
+  puts "readback: $mode mode, budgets of [dict size $budget] ports, period $period ps, uncertainty $setup_uncertainty/$hold_uncertainty ps"
+
+  # Flat netlist's slack and the clock arrival that the budgets count from
+  set flat {}
+  set flat_file $::env(TSD_FLAT)_${mode}_$corner.csv
+  if {[catch {open $flat_file} in]} {
+    fail "flat: no $flat_file"
+    continue
+  }
+  unset -nocomplain early late
+  foreach line [split [string trim [read $in]] \n] {
+    set fields [split $line ,]
+    if {[lindex $fields 0] eq "# reference"} {
+      lassign [lrange $fields 1 end] reference early late
+    } elseif {[lindex $fields 0] ni {port}} {
+      dict set flat [lindex $fields 0] [lrange $fields 1 end]
+    }
+  }
+  close $in
+  if {![info exists late] || ![dict size $flat]} {
+    fail "flat: no reference arrival or no ports in $flat_file"
+    continue
+  }
+
+  # Top clock, propagated: with an ideal clock the timer takes the block's clock tree delay off every check
+  create_clock -name clk -period $period [get_ports clk]
+  set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+  set_propagated_clock [get_clocks clk]
+
+  # Derates of the SDC
+  # The model's delay arcs are nominal, so the top's derates apply to them; its checks already hold the block's.
+  set derates 0
+  foreach line [split $sdc \n] {
+    if {[regexp {^set_timing_derate -(early|late) [\d.]+$} $line]} {
+      eval $line
+      incr derates
+    }
+  }
+  if {$derates != 2} {
+    fail "sdc: $derates global derates in $sdc_file, wanted early and late"
+  }
+
+  # Loads of the flat run: the SDC's load less the register's pin at the outputs
+  foreach copy {west east} {
+    foreach pin [get_pins $copy/*] {
+      set port [get_property $pin lib_pin_name]
+      if {[get_property $pin direction] eq "output" && [dict exists $loads $port]} {
+        set_load [expr {[dict get $loads $port] - $register_load}] [get_nets -of_objects $pin]
+      }
+    }
+  }
+
+  # Each port of both copies by the model, against the flat netlist
+  set rows {}
+  set offsets {}
+  set bounded {}
+  unset -nocomplain most_optimistic
+  foreach port [lsort -dictionary [dict keys $flat]] {
+    lassign [dict get $flat $port] direction flat_setup flat_hold driven_setup driven_hold
+    set west_times [boundary west/$port $direction]
+    set east_times [boundary east/$port $direction]
+    foreach west_time $west_times east_time $east_times {
+      if {($west_time eq "") != ($east_time eq "") || ($west_time ne "" && abs($west_time - $east_time) > 0.01)} {
+        fail "copies: $port times [join $west_times /] in the west copy and [join $east_times /] in the east"
+        break
+      }
+    }
+    set model [budget_slack $port $direction $west_times]
+
+    # Asynchronous inputs: no arc in the model, and the flat netlist bounds them by the maximum delay alone
+    if {$port in $asynchronous} {
+      if {[join $west_times ""] ne ""} {
+        fail "arcs: the model has an arc on $port, which the flat netlist bounds by a maximum delay only"
+      }
+      if {$flat_setup eq "INF" || $flat_hold ne "INF"} {
+        fail "flat: $port is not timed by the maximum delay alone (setup slack $flat_setup, hold slack $flat_hold)"
+      } elseif {$flat_setup < 0} {
+        fail [format "flat: %s misses its %.0f ps maximum delay by %.1f ps" $port $max_delay [expr {-$flat_setup}]]
+      } else {
+        lappend bounded [list $port $flat_setup]
+      }
+      continue
+    }
+
+    # Other ports that the SDC gives no budget: held constant in every mode
+    if {![dict exists $budget $port max]} {
+      if {$flat_setup ne "INF" || $flat_hold ne "INF" || [join $west_times ""] ne ""} {
+        fail "arcs: $port has no budget, and the model or the flat netlist times it"
+      }
+      continue
+    }
+    foreach check {setup hold} flat_value [list $flat_setup $flat_hold] model_value $model {
+      if {$flat_value eq "INF" && $model_value eq ""} {
+        continue
+      }
+      if {$model_value eq ""} {
+        fail "arcs: $port has no $check arc in the model, and the flat netlist times it"
+        continue
+      }
+      if {$flat_value eq "INF"} {
+        fail "arcs: the model times $check at $port, and the flat netlist does not"
+        continue
+      }
+      set offset [expr {$model_value - $flat_value}]
+      if {![info exists most_optimistic] || $offset > [lindex $most_optimistic 0]} {
+        set most_optimistic [list $offset $port $check]
+      }
+      if {$offset > $optimism} {
+        fail [format "agree: %s %s slack %.1f ps by the model, %.1f ps flat, %.1f ps optimistic" $port $check $model_value $flat_value $offset]
+      } elseif {$offset < -$pessimism} {
+        fail [format "agree: %s %s slack %.1f ps by the model, %.1f ps flat, %.1f ps pessimistic" $port $check $model_value $flat_value [expr {-$offset}]]
+      } elseif {abs($offset) > $optimism} {
+        lappend offsets [list $port $check $model_value $flat_value $offset]
+      }
+      if {$model_value < 0} {
+        fail [format "budget: %s misses its %s budget by %.1f ps by the model" $port $check [expr {-$model_value}]]
+      }
+    }
+    lappend rows [list $port $direction [dict get $budget $port max] {*}$model $flat_setup $flat_hold $driven_setup $driven_hold]
+  }
+  puts "readback: $mode mode, timed [llength $rows] ports of each copy by the model, [llength $bounded] asynchronous"
+
+  # Table by port group: worst slack by the model and flat, and the widest offset
+  set groups {}
+  foreach row $rows {
+    lassign $row port direction
+    regsub {\[\d+\]$} $port {} base
+    regsub {_(valid|data|first|tag|ready|echo|last|done|fail|in|out)$} $base {} prefix
+    dict lappend groups "${prefix}_* $direction" $row
+  }
+  set out [open $::env(TSD_OUT)_${mode}_$corner.csv w]
+  puts $out "port,direction,budget,model_setup,model_hold,flat_setup,flat_hold,flat_setup_driven,flat_hold_driven"
+  foreach row $rows {
+    puts $out [join $row ,]
+  }
+  close $out
+  puts [format "%-16s %5s %6s | %13s %13s %7s | %13s %13s %7s | %13s" "$mode $corner" ports budget \
+    "setup model" "setup flat" offset "hold model" "hold flat" offset "flat driven"]
+  dict for {group members} $groups {
+    set count [llength $members]
+    set budget_value [lsort -unique [lmap row $members { format %.0f [lindex $row 2] }]]
+    set model_setup [worst [lmap row $members { lindex $row 3 }]]
+    set model_hold [worst [lmap row $members { lindex $row 4 }]]
+    set flat_setup [worst [lmap row $members { lindex $row 5 }]]
+    set flat_hold [worst [lmap row $members { lindex $row 6 }]]
+    set setup_offset [widest [lmap row $members { list [lindex $row 3] [lindex $row 5] }]]
+    set hold_offset [widest [lmap row $members { list [lindex $row 4] [lindex $row 6] }]]
+    set driven "[worst [lmap row $members { lindex $row 7 }]]/[worst [lmap row $members { lindex $row 8 }]]"
+    puts [format "%-16s %5d %6s | %13s %13s %7s | %13s %13s %7s | %13s" $group $count [join $budget_value /] \
+      $model_setup $flat_setup $setup_offset $model_hold $flat_hold $hold_offset $driven]
+  }
+  foreach entry $bounded {
+    lassign $entry port flat_setup
+    puts [format "%-16s %5d %6s | no arc in the model; flat %.1f ps of its %.0f ps maximum delay to the synchronizer (slack %.1f ps)" \
+      $port 1 - [expr {$max_delay - $flat_setup}] $max_delay $flat_setup]
+  }
+  puts "readback: $mode mode, [llength $offsets] port checks more than $optimism ps off the flat netlist, all on the model's pessimistic side; the widest:"
+  foreach entry [lrange [lsort -real -index 4 $offsets] 0 4] {
+    lassign $entry port check model_value flat_value offset
+    puts [format "readback:   %s %s %.1f ps by the model, %.1f ps flat (%+.1f ps)" $port $check $model_value $flat_value $offset]
+  }
+  if {[info exists most_optimistic]} {
+    lassign $most_optimistic offset port check
+    puts [format "readback: %s mode, the model's most optimistic port check is %s %s, %+.2f ps against the flat netlist" \
+      $mode $port $check $offset]
   }
 }
+set context ""
 
 # Verdict
 if {$failures} {
   puts "readback: FAIL, failed items: $failures"
   exit 1
 }
-puts "readback: PASS, pins on their planned edges and layers, supplies on M9, every timed port in the model within $optimism ps optimistic and $pessimism ps pessimistic of the flat netlist"
+puts "readback: PASS, pins on their planned edges and layers, supplies on M9, every timed port of the modes\
+  [join $::env(TSD_MODES) {, }] within $optimism ps optimistic and $pessimism ps pessimistic of the flat netlist at the $corner corner"
