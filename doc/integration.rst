@@ -31,8 +31,8 @@ File                                           Contents
 ``_shift.sdc``                                 out as a number
 ``tallapoosa_sd.lef``                          the abstract, with its pins in the order of the interface
                                                description's port table
-``tallapoosa_sd_slow.lib``                     the timing model at the slow corner (SS)
-``tallapoosa_sd_fast.lib``                     the timing model at the fast corner (FF)
+``tallapoosa_sd_slow.lib``                     the timing model at the slow corner (SS), for every mode
+``tallapoosa_sd_fast.lib``                     the timing model at the fast corner (FF), for every mode
 ``bist_map.csv``                               each ``bist_fail`` bit with its macro instance
 =============================================  ==============================================================
 
@@ -41,10 +41,23 @@ The sign-off run rebuilds them and compares the rebuild with the committed
 files.
 
 The Liberty models are written from the routed design with its extracted wires,
-in ``func`` mode, one corner per session. They are written without an input
-driver, so the driver that you place at each input is counted in your own
-timing. For the ``bist`` and ``shift`` modes there is no model. The SDC of each
-mode with the final netlist and the SPEF describes them.
+one corner and one mode per session, without an input driver, so the driver
+that you place at each input is counted in your own timing. One model per
+corner serves all three modes. ``make handoff`` writes a model in each mode and
+hands off the ``func`` one only if its every arc bounds the same arc of the
+``bist`` and ``shift`` models. The bound is exact in ``shift``. In ``bist`` the
+``func`` model is pessimistic only at ``qr_valid`` (setup) and ``pri_valid``
+(setup and hold), by up to 29.4 ps at SS and 17.2 ps at FF, because
+``bist_mode`` removes their worst paths, and those ports are idle in BIST.
+Time every mode with the same model and that mode's handed-off SDC.
+
+``rst_n`` and ``bist_start`` have no arc in the models. The block times them as
+the flat netlist does, by a 400 ps maximum delay from the pin to the first
+synchronizer stage, with no hold check and no setup against ``clk``. In run R11
+the path inside the block uses 54.7 ps (``rst_n``) and 55.4 ps
+(``bist_start``) of it at SS, and 28.9 and 28.4 ps at FF. Your timing of these
+two pins ends at the block pin. To bound your own wire to them, put your own
+``set_max_delay`` on the instance pin.
 
 Placing the block
 -----------------
@@ -276,20 +289,39 @@ source for them: ``common.sdc`` and one file per mode, whose budgets follow the
 tree when they are read.
 
 ``make handoff-check`` reads the views back. It places two copies of the block
-from the committed LEF and slow model beside each other, with a register on
-every port, checks that every pin lies on its planned edge and layer and the
-supplies on M9, and times every port with the model against the flat routed
-netlist on its extracted wires at the same corner. A model may read up to 5 ps
-more optimistic than the flat netlist (0.7% of the period), and up to 40 ps
-more pessimistic, because the models' writer computes some input path delays
-higher than the sign-off timer. In run R11 the most optimistic port check was
-0.54 ps (``llr_data[7]`` setup), and 101 port checks read more than 5 ps
-pessimistic, the widest 37.2 ps (``qr_data[40]`` hold). ``make
-handoff-check-bad`` shows the check refusing a model without one arc and an
-abstract with one pin on the wrong edge. The fast model is read but not timed
-against the flat netlist, and ``rst_n`` and ``bist_start``, which the flat
-netlist bounds by a 400 ps maximum delay, carry a setup arc in the model
-instead.
+from the committed LEF and models beside each other, with a register on every
+port, and checks that every pin lies on its planned edge and layer and the
+supplies on M9. Then, one corner per session, it times every port's setup and
+hold with that corner's model against the flat routed netlist on its
+extracted wires at the same corner, in each of the three modes. A model may
+read up to 5 ps more optimistic than the flat netlist (0.7% of the period),
+and up to 40 ps more pessimistic, because the models' writer computes some
+input path delays higher than the sign-off timer. It also fails if a model has
+an arc at ``rst_n`` or ``bist_start``, or if the flat netlist times them other
+than by the maximum delay. The figures from the layout of run R11 (``final.def``
+sha256 ``fd0fc318e1b38b08``) are below, as model minus flat netlist.
+
+=====  =====  ===================  ===================  ===============  ============
+Mode   Corner Widest setup offset  Widest hold offset   Most optimistic  Checks over
+                                                                         5 ps
+                                                                         pessimistic
+=====  =====  ===================  ===================  ===============  ============
+func   SS     -13.5 ps             -37.2 ps             +0.54 ps         101
+bist   SS     -17.6 ps             -37.2 ps             +0.54 ps         102
+shift  SS     -13.7 ps             -37.2 ps             +0.54 ps         102
+func   FF     -5.1 ps              -17.6 ps             +0.12 ps         82
+bist   FF     -15.7 ps             -17.6 ps             +0.12 ps         83
+shift  FF     -5.2 ps              -17.6 ps             +0.55 ps         82
+=====  =====  ===================  ===================  ===============  ============
+
+In ``shift`` the timer leaves the registers behind the 69 clock gates untimed,
+because their test enable is held at 1 and the kit's gate cell then passes no
+clock edge in the timer. The flat reference of the read-back holds those 69
+enables at 0 in ``shift`` instead, and differs from the ``shift`` SDC there
+only. ``make handoff-check-bad`` shows the check refusing a slow model without
+one hold arc, a fast model with one hold arc 20 ps optimistic, a model with an
+arc on ``rst_n``, an abstract with one pin on the wrong edge, and the ``bist``
+model taken as the bound of the ``func`` model.
 
 Test
 ----
