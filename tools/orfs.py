@@ -26,8 +26,11 @@ STAGES = [
 ]
 
 # Variables of the flow whose files are read by date
+# (every variable that a stage rule of the flow's Makefile lists among its prerequisites)
 DATED = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "LIB_FILES", "SLOW_LIB_FILES", "FAST_LIB_FILES",
-         "FOOTPRINT_TCL", "MACRO_PLACEMENT_TCL", "TAPCELL_TCL", "PDN_TCL", "SDC_FILE", "IO_CONSTRAINTS"]
+         "FOOTPRINT", "FOOTPRINT_TCL", "SIG_MAP_FILE", "MACRO_PLACEMENT", "MACRO_PLACEMENT_TCL", "TAPCELL_TCL",
+         "PDN_TCL", "SDC_FILE", "IO_CONSTRAINTS", "FASTROUTE_TCL", "PRE_GLOBAL_ROUTE_TCL", "FILL_CONFIG",
+         "KLAYOUT_TECH_FILE", "GDSOAS_FILES", "CDL_FILE"]
 
 
 def stamp_name(value):
