@@ -34,6 +34,7 @@ R10    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 
 R11    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
 R12    ``95c97fa``, K = 8       release, PASS       +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
 R13    ``95c97fa``, K = 8       ECO, scratch        +10.0 r     0.0        +12.0 r    (n/a)     0    122,913      22,714
+R14    ``95c97fa``, K = 8       bench, power        (R11)       (R11)      (R11)      (R11)     (R11) 122,913      22,500
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -48,11 +49,14 @@ buffers, R10 145,679 and R11 136,932.
 
 R13 is no layout of the project. It ran the ECO stage once on R12's routed
 design with margins planted in the stage's own check, and its area is that of
-the scratch layout's routed DEF.
+the scratch layout's routed DEF. R14 ran the bench, the gate-level runs and
+power with the three-window workload on R11's layout, so its layout figures
+are R11's.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
---record`` wrote it in run R11, and sign-off's record check holds later runs'
-main figures within 2% of it.
+--record`` wrote it in run R11, and R14 wrote its bench and power figures
+again with ``--only bench,gatesim,power --record``. Sign-off's record check
+holds later runs' main figures within 2% of it.
 
 Records
 -------
@@ -72,3 +76,5 @@ Records
 - ``r12_release.rst``: the release run from a clean checkout
 - ``r13_eco_repair.rst``: the ECO stage's repair, run once on planted hold
   and setup misses in a scratch copy of R12's routed design
+- ``r14_workload_windows.rst``: the sustained workload over three
+  back-to-back windows, its gate-level runs and power
