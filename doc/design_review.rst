@@ -27,7 +27,10 @@ Plan review
      - Configuration is copied per bank at the window start. Noise scaling and
        clip travel with each vector, and the pass header is copied at the
        pass's first issue.
-     - ``windows`` and ``backpressure`` (every LLR and header checked)
+     - ``windows`` and ``backpressure`` (every LLR and header checked), and
+       ``workload`` at full size: three 1,024-vector, three-pass windows
+       back to back, each with its own configuration, the third window's
+       packet arriving while the first window's passes run (run R14)
    * - DR-02
      - Windows framed only by counting never recover from a clamped length, a
        mid-window reset or a missing R half.
