@@ -35,6 +35,7 @@ R11    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +9.9 s      0.0        +7.7 
 R12    ``95c97fa``, K = 8       release, PASS       +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
 R13    ``95c97fa``, K = 8       ECO, scratch        +10.0 r     0.0        +12.0 r    (n/a)     0    122,913      22,714
 R14    ``95c97fa``, K = 8       bench, power        (R11)       (R11)      (R11)      (R11)     (R11) 122,913      22,500
+R15    ``95c97fa``, K = 8       release, PASS       +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -51,7 +52,8 @@ R13 is no layout of the project. It ran the ECO stage once on R12's routed
 design with margins planted in the stage's own check, and its area is that of
 the scratch layout's routed DEF. R14 ran the bench, the gate-level runs and
 power with the three-window workload on R11's layout, so its layout figures
-are R11's.
+are R11's. R15 is the release run of release 1.1, on a newly set-up
+machine from a fresh clone; its layout figures equal R11's and R12's.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
 --record`` wrote it in run R11, and R14 wrote its bench and power figures
@@ -78,3 +80,5 @@ Records
   and setup misses in a scratch copy of R12's routed design
 - ``r14_workload_windows.rst``: the sustained workload over three
   back-to-back windows, its gate-level runs and power
+- ``r15_release.rst``: the release run of release 1.1 from a clean checkout
+  on a newly set-up machine
