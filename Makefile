@@ -18,6 +18,8 @@ help:
 	@echo "make routed-gate        routed slack of every mode, constraint gaps and router DRC"
 	@echo "make routed-gate-bad    the same on a report with one hold miss, which must fail"
 	@echo "make units              picture and table of where each unit's cells sit in the final DEF"
+	@echo "make power-classes      workload power by class from a sign-off run's power report (POWER_RUN)"
+	@echo "make power-classes-bad  the same on a cut or torn table and on an unknown cell, which must fail"
 	@echo "make check-floorplan-bad  the same check on a DEF with a flipped macro, which must fail"
 	@echo "make lint               lint of the RTL at K = 8, 16 and 24"
 	@echo "make bench              the bench's ten runs in Verilator"
@@ -266,6 +268,40 @@ routed-gate-bad:
 	else \
 	  echo "routed-gate-bad: FAIL, the gate let the hold miss through"; exit 1; \
 	fi
+
+# Workload power by class, from the power report of a whole sign-off run
+POWER_RUN ?= build/signoff/full
+POWER_DEF ?= $(POWER_RUN)/../../flow/results/final.def
+POWER_BAD_DIR = build/power_classes_bad
+POWER_BAD_CASES = cut:"lacks" torn:"cut short" unknown:"unknown cell DLYx2"
+
+.PHONY: power-classes power-classes-bad
+power-classes:
+	$(PYTHON) scripts/power_classes.py $(POWER_RUN) --def $(POWER_DEF)
+
+# The same on copies of the run's report whose instance table lost its last 90,000 lines, ends inside a line, or
+# holds a cell of no known family, each of which must fail
+power-classes-bad:
+	@run=$$(realpath $(POWER_RUN)); failed=0; \
+	for entry in $(POWER_BAD_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; copy=$(POWER_BAD_DIR)/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy/power $$copy/activity; \
+	  ln -s $$run/report.json $$copy/report.json; \
+	  ln -s $$run/activity/activity.tcl $$copy/activity/activity.tcl; \
+	  for file in $$run/power/clocks.log $$run/power/macro*.lib; do ln -s $$file $$copy/power/; done; \
+	  case $$name in \
+	    cut) head -n -90000 $$run/power/instances.tsv > $$copy/power/instances.tsv ;; \
+	    torn) head -c -100 $$run/power/instances.tsv > $$copy/power/instances.tsv ;; \
+	    unknown) sed '0,/\tINVx1_ASAP7_75t_R\t/s//\tDLYx2_ASAP7_75t_R\t/' $$run/power/instances.tsv > $$copy/power/instances.tsv ;; \
+	  esac; \
+	  $(PYTHON) scripts/power_classes.py $$copy --def $(POWER_DEF) > $$copy.log 2>&1; status=$$?; \
+	  tail -1 $$copy.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL, .*$$expected" $$copy.log; then \
+	    echo "power-classes-bad: PASS, the $$name table was refused"; \
+	  else \
+	    echo "power-classes-bad: FAIL, the $$name table was not refused (exit $$status)"; failed=1; \
+	  fi; \
+	done; exit $$failed
 
 # Units by place: the cells coloured by unit, each unit's place against the plan, the read buses and the pipeline's slack
 units:
