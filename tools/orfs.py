@@ -21,7 +21,7 @@ STAGES = [
                            "flow/macro_place.tcl", "flow/tapcell.tcl", "flow/pdn.tcl"]),
     ("place", ["3_"], ["flow/scan_stitch.tcl"]),
     ("cts", ["4_"], ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/macro_clock.tcl", "flow/scan_restitch.tcl"]),
-    ("route", ["5_"], ["flow/pre_global_route.tcl", "flow/eco.tcl"]),
+    ("route", ["5_"], ["flow/pre_global_route.tcl", "flow/eco.tcl", "tools/eco_hold.tcl"]),
     ("finish", ["6_"], ["flow/layer_rc.tcl"]),
 ]
 
@@ -70,6 +70,7 @@ def flow_variables(args):
         "YOSYS_EXE": shutil.which("yosys") or "yosys",
         "NUM_CORES": str(args.cores),
         "DONT_USE_CELLS": args.dont_use,
+        "TSD_ECO_HOLD_TCL": str(ROOT / "tools/eco_hold.tcl"),
     }
 
 
@@ -139,6 +140,11 @@ def main():
     command = make_command(args, variables)
     for path in old:
         command += ["-o", str(Path(path).resolve())]
+
+    # Keep the GDS merge to its files
+    # The flow gives the merge the phony check-klayout as a prerequisite, which made every call merge again. A missing
+    # klayout still fails the merge itself.
+    command += ["-o", "check-klayout"]
     command.append(args.target)
     print(f"orfs: make {args.target} with {args.cores} cores")
     sys.stdout.flush()
