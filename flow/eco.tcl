@@ -66,7 +66,15 @@ foreach inst [$block getInsts] {
 # Only new and resized cells may move in legalization, so the rest of the routing stays valid.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_timing -hold -hold_margin [expr {max(2, $::eco_hold_margin)}] -setup_margin 0
+
+# Repair hold through the flow's hook where it names one
+# The router's own repair also pads ends that meet the margin narrowly (2,825 buffers for 29 planted misses in
+# R13), and the hook keeps it to the ends under the margin.
+if {[info exists ::env(TSD_ECO_HOLD_TCL)]} {
+  source $::env(TSD_ECO_HOLD_TCL)
+} else {
+  repair_timing -hold -hold_margin [expr {max(2, $::eco_hold_margin)}] -setup_margin 0
+}
 repair_timing -setup -setup_margin [expr {max(2, $::eco_setup_margin)}]
 set locked {}
 foreach inst [$block getInsts] {
