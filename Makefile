@@ -30,10 +30,11 @@ help:
 	@echo "make equivalence        the synthesized netlist against the RTL, the final netlist against the synthesized one"
 	@echo "make equivalence-bad    the same on a netlist with one gate swapped, which must fail"
 	@echo "make equivalence-final-bad  the final netlist with one gate swapped against the synthesized one, which must fail"
-	@echo "make scan-shift         shift simulation of all scan chains of the placed netlist"
+	@echo "make scan-shift         shift simulation of all scan chains of the final netlist"
 	@echo "make scan-shift-bad     the same with one chain shortened by a flop, which must fail"
 	@echo "make signoff-function   sign-off of lock, design, bench, mutants and coverage"
 	@echo "make early              sign-off's early checks on the placed DEF"
+	@echo "make early-placed       the same on the placed DEF as it stands, without the flow"
 	@echo "make signoff            the layout to GDS, the hand-off views, the whole sign-off run and the own scripts"
 	@echo "make handoff            GDS, netlist, LEF abstract, Liberty per corner, SPEF, SDC and BIST map"
 	@echo "make handoff-views      the same from the layout in build/flow as it stands, without the flow"
@@ -41,6 +42,7 @@ help:
 	@echo "make handoff-check      read-back of views/ in a top of two copies: pin edges, models against flat timing in every mode"
 	@echo "make handoff-check-bad  the same on broken models and a LEF with one moved pin, and the bound check on the bist model, which must fail"
 	@echo "make ci                 everything that CI runs"
+	@echo "make ci-layout          CI's layout group alone: give NUM_CORES=8, and it takes EARLY_CORES=2 more"
 
 # Flow
 include tools/flow.mk
@@ -214,11 +216,15 @@ cases:
 # Signoff
 SIGNOFF_CONFIG = signoff/tallapoosa_sd.toml
 
-.PHONY: signoff-function early signoff ci tools-check
+.PHONY: signoff-function early early-placed signoff ci tools-check
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/function
 
 early: place
+	@$(MAKE) --no-print-directory early-placed
+
+early-placed:
+	@test -f $(PLACED_DEF) || { echo "early-placed: FAIL, no $(PLACED_DEF); run make place"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(NUM_CORES) --out build/signoff/early
 
 # The whole sign-off run on the final layout and its views, then the own scripts
@@ -309,31 +315,59 @@ units:
 	TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_PICTURE=$(RESULTS)/units.png TSD_REPORT=$(RESULTS)/units.txt \
 	  TSD_THREADS=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -python -no_init scripts/unit_picture.py
 
+# Make targets side by side, each given as name:target:threads, with a log each in the folder given
+# Every log is printed once all have ended, and the call fails if any target failed.
+define run_side_by_side
+start=$$(date +%s); pids=""; \
+for lane in $(1); do \
+  IFS=: read name target cores <<< "$$lane"; \
+  ( $(MAKE) --no-print-directory $$target NUM_CORES=$$cores > $(2)/$$name.log 2>&1; status=$$?; \
+    echo "$(3): $$name ended (exit $$status) after $$(( $$(date +%s) - start )) s"; exit $$status ) & pids="$$pids $$!"; \
+done; \
+failed=""; set -- $(foreach lane,$(1),$(firstword $(subst :, ,$(lane)))); \
+for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+for lane in $(1); do name=$${lane%%:*}; echo "===== $$name ($(2)/$$name.log)"; cat $(2)/$$name.log; done; \
+echo "$(3): all ended after $$(( $$(date +%s) - start )) s"; \
+[ -z "$$failed" ] || { echo "$(3): FAIL in$$failed"; exit 1; }
+endef
+
 # Everything that CI runs, in three groups side by side
-# The layout group keeps the pinned thread count of every recorded run, so that its layout repeats exactly.
-# Sign-off's function checks and the own bench checks share the rest of the machine's 15 cores.
+# The layout keeps the pinned thread count of every recorded run, so that it repeats exactly. Sign-off's early run
+# goes beside the clock tree and routing on threads of its own, taken from the function group.
 CI_DIR = build/ci
-FUNCTION_CORES = 5
+FUNCTION_CORES = 3
 BENCH_CORES = 2
+EARLY_CORES = 2
 CI_GROUPS = function:signoff-function:$(FUNCTION_CORES) bench:ci-bench:$(BENCH_CORES) layout:ci-layout:$(NUM_CORES)
 
-.PHONY: ci-bench ci-layout
+# Layout group: the placement, then the early run beside the rest of the layout
+CI_LAYOUT_LANES = early:ci-early:$(EARLY_CORES) layout:ci-final:$(NUM_CORES)
+
+# Checks of the final layout side by side on the layout's threads
+# The scan shift build spends most of its time in one thread, so it shares them with equivalence and the layout checks.
+SCAN_CORES = $(shell echo $$(( $(NUM_CORES) > 3 ? $(NUM_CORES) / 2 : 1 )))
+EQUIVALENCE_CORES = $(shell echo $$(( $(NUM_CORES) - $(SCAN_CORES) > 1 ? $(NUM_CORES) - $(SCAN_CORES) - 1 : 1 )))
+CI_FINAL_LANES = scan:scan-shift:$(SCAN_CORES) equivalence:equivalence:$(EQUIVALENCE_CORES) checks:ci-final-checks:1
+
+.PHONY: ci-bench ci-layout ci-early ci-final ci-final-checks
 ci-bench: lint model kother xcheck enable-check-bad
 
-ci-layout: place check-floorplan early final check-layout routed-gate routed-gate-bad check-clock equivalence scan-shift
+ci-layout: place
+	@mkdir -p $(CI_DIR)/layout
+	@echo "ci-layout: $(CI_LAYOUT_LANES) (name:target:threads) side by side, logs in $(CI_DIR)/layout"
+	@+$(call run_side_by_side,$(CI_LAYOUT_LANES),$(CI_DIR)/layout,ci-layout)
+
+ci-early: check-floorplan early-placed
+
+ci-final: final
+	@mkdir -p $(CI_DIR)/final
+	@echo "ci-final: $(CI_FINAL_LANES) (name:target:threads) side by side, logs in $(CI_DIR)/final"
+	@+$(call run_side_by_side,$(CI_FINAL_LANES),$(CI_DIR)/final,ci-final)
+
+ci-final-checks: check-layout routed-gate routed-gate-bad check-clock
 
 ci: tools-check
 	@mkdir -p $(CI_DIR)
-	@echo "ci: groups $(CI_GROUPS) (name:target:cores) side by side, logs in $(CI_DIR)"
-	@start=$$(date +%s); pids=""; \
-	for group in $(CI_GROUPS); do \
-	  IFS=: read name target cores <<< "$$group"; \
-	  ( $(MAKE) --no-print-directory $$target NUM_CORES=$$cores > $(CI_DIR)/$$name.log 2>&1; status=$$?; \
-	    echo "ci: $$name group ended (exit $$status) after $$(( $$(date +%s) - start )) s"; exit $$status ) & pids="$$pids $$!"; \
-	done; \
-	failed=""; set -- $(foreach group,$(CI_GROUPS),$(firstword $(subst :, ,$(group)))); \
-	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
-	for group in $(CI_GROUPS); do name=$${group%%:*}; echo "===== $$name group"; cat $(CI_DIR)/$$name.log; done; \
-	echo "ci: all groups ended after $$(( $$(date +%s) - start )) s"; \
-	[ -z "$$failed" ] || { echo "ci: FAIL in the group(s)$$failed"; exit 1; }
+	@echo "ci: groups $(CI_GROUPS) (name:target:threads) side by side, with $(EARLY_CORES) more in the layout group, logs in $(CI_DIR)"
+	@+$(call run_side_by_side,$(CI_GROUPS),$(CI_DIR),ci)
 	@echo "ci: PASS"

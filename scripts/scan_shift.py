@@ -1,4 +1,4 @@
-# Scan shift simulation of the placed netlist
+# Scan shift simulation of the final netlist
 
 import argparse
 import os
