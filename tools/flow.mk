@@ -18,6 +18,11 @@ RESULTS = $(FLOW_BUILD)/results
 PLACED_DEF = $(RESULTS)/placed.def
 PLACED_PICTURE = $(RESULTS)/placed.png
 PLACED_TIMING = $(RESULTS)/placed_timing.txt
+GRT_DEF = $(RESULTS)/grt.def
+GRT_SPEF = $(RESULTS)/grt.spef
+GRT_WIRES = $(RESULTS)/grt_wires.txt
+GRT_TIMING = $(RESULTS)/grt_timing.txt
+GRT_LOG = $(ORFS_WORK)/logs/asap7/tallapoosa_sd/base/5_1_grt.log
 ROUTED_DEF = $(RESULTS)/routed.def
 ROUTED_PICTURE = $(RESULTS)/routed.png
 ROUTED_TIMING = $(RESULTS)/routed_timing.txt
@@ -29,7 +34,7 @@ STAMP = $(PYTHON) tools/stamp.py
 # Cells barred in layout: no flop without a scan twin, and no plain flop once the swap is done
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFHQN* DFFASRHQN* DFFL* DHL* DLL*
 
-.PHONY: synth count place place-repair cts route final check-floorplan check-floorplan-bad
+.PHONY: synth count place place-repair cts grt route final check-floorplan check-floorplan-bad
 
 # Synthesis, redone when the RTL, the SDC, the script or K change
 synth:
@@ -74,6 +79,16 @@ cts: synth
 	/usr/bin/time -f "cts: %e s, %M kB" $(PYTHON) tools/orfs.py cts --work $(ORFS_WORK) --netlist $(NETLIST) --cores $(NUM_CORES) --dont-use '$(LAYOUT_DONT_USE)'
 	cp $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/4_clock_tree.rpt $(RESULTS)/clock_tree.rpt
 	@grep -E "corner|hold buffers|offset" $(RESULTS)/clock_tree.rpt | grep -v "^#"
+
+# Global routing after the tree and its repair, for comparing placements: overflow and wire from the log,
+# the func paths at the slow corner on the routes' wires, the DEF, the wires as SPEF and each net's length
+grt: cts
+	$(PYTHON) tools/orfs.py grt --work $(ORFS_WORK) --netlist $(NETLIST) --cores $(NUM_CORES) --dont-use '$(LAYOUT_DONT_USE)'
+	rm -f $(GRT_TIMING)
+	@{ echo "# Global routing, from $(GRT_LOG)"; grep -E "GRT-(9038|9010|0018)|^ *final \|" $(GRT_LOG); } > $(GRT_TIMING)
+	TSD_GRT_ODB=$(ORFS_RESULTS)/5_1_grt.odb TSD_SDC=constraints/func.sdc TSD_REPORT=$(GRT_TIMING) \
+	  TSD_DEF=$(GRT_DEF) TSD_SPEF=$(GRT_SPEF) TSD_WIRES=$(GRT_WIRES) laypnr -exit -threads $(NUM_CORES) tools/grt_report.tcl
+	@grep -E "GRT-9010|^worst|^total" $(GRT_TIMING)
 
 # Global and detailed routing, antennas, the ECO and filler cells, then the routed DEF, every mode's paths at both corners and a picture
 route: cts

@@ -19,7 +19,7 @@ STAGES = [
     ("synth", ["1_"], ["constraints/flow.sdc", "constraints/common.sdc", "flow/config.mk"]),
     ("floorplan", ["2_"], ["flow/plan.tcl", "flow/dont_use.tcl", "flow/pins.tcl", "flow/scan_swap.tcl",
                            "flow/macro_place.tcl", "flow/tapcell.tcl", "flow/pdn.tcl"]),
-    ("place", ["3_"], ["flow/scan_stitch.tcl"]),
+    ("place", ["3_"], ["flow/scan_stitch.tcl", "flow/place_guide.tcl", "flow/place_guide_remove.tcl"]),
     ("cts", ["4_"], ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/macro_clock.tcl", "flow/scan_restitch.tcl"]),
     ("route", ["5_"], ["flow/pre_global_route.tcl", "flow/eco.tcl", "tools/eco_hold.tcl"]),
     ("finish", ["6_"], ["flow/layer_rc.tcl"]),
@@ -31,6 +31,9 @@ DATED = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "LIB_FILES", "SLOW_LIB_FILES",
          "FOOTPRINT", "FOOTPRINT_TCL", "SIG_MAP_FILE", "MACRO_PLACEMENT", "MACRO_PLACEMENT_TCL", "TAPCELL_TCL",
          "PDN_TCL", "SDC_FILE", "IO_CONSTRAINTS", "FASTROUTE_TCL", "PRE_GLOBAL_ROUTE_TCL", "FILL_CONFIG",
          "KLAYOUT_TECH_FILE", "GDSOAS_FILES", "CDL_FILE"]
+
+# Switches of the layout settings that a stage reads from the environment, with their defaults
+SWITCHES = {"place": {"TSD_PLACE_GUIDE": "0"}}
 
 
 def stamp_name(value):
@@ -121,7 +124,8 @@ def main():
         if name == "synth":
             paths = [netlist] + paths
         stamp = results / f".stamp_{name}"
-        text = digest(paths, settings if name == "synth" else "")
+        switches = " ".join(f"{key}={os.environ.get(key) or default}" for key, default in SWITCHES.get(name, {}).items())
+        text = digest(paths, settings if name == "synth" else switches)
         if not stale and (not stamp.exists() or stamp.read_text() != text):
             stale = True
             print(f"orfs: inputs of {name} changed; {name} and later stages are redone")
