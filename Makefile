@@ -20,6 +20,8 @@ help:
 	@echo "make units              picture and table of where each unit's cells sit in the final DEF"
 	@echo "make power-classes      workload power by class from a sign-off run's power report (POWER_RUN)"
 	@echo "make power-classes-bad  the same on a cut or torn table and on an unknown cell, which must fail"
+	@echo "make units-placed       the same on the placed DEF, with half-perimeter wires and an ideal clock"
+	@echo "make units-grt          the same on the globally routed design (make grt), with its routes"
 	@echo "make check-floorplan-bad  the same check on a DEF with a flipped macro, which must fail"
 	@echo "make lint               lint of the RTL at K = 8, 16 and 24"
 	@echo "make bench              the bench's ten runs in Verilator"
@@ -240,7 +242,7 @@ tools-check:
 ROUTED_SPEF = $(RESULTS)/routed.spef
 DRC_REPORTS = $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/5_route_drc.rpt
 
-.PHONY: check-layout check-clock check-clock-bad routed-gate routed-gate-bad units
+.PHONY: check-layout check-clock check-clock-bad routed-gate routed-gate-bad units units-placed units-grt
 check-layout:
 	TSD_DEF=$(FINAL_DEF) TSD_ROUTED=1 openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -314,6 +316,15 @@ units:
 	@mkdir -p $(RESULTS)
 	TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_PICTURE=$(RESULTS)/units.png TSD_REPORT=$(RESULTS)/units.txt \
 	  TSD_THREADS=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -python -no_init scripts/unit_picture.py
+
+units-placed:
+	TSD_DEF=$(PLACED_DEF) TSD_SPEF=placement TSD_PICTURE=$(RESULTS)/units_placed.png TSD_REPORT=$(RESULTS)/units_placed.txt \
+	  TSD_THREADS=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -python -no_init scripts/unit_picture.py
+
+units-grt:
+	TSD_DEF=$(GRT_DEF) TSD_SPEF=$(GRT_SPEF) TSD_WIRES=$(GRT_WIRES) TSD_PICTURE=$(RESULTS)/units_grt.png \
+	  TSD_REPORT=$(RESULTS)/units_grt.txt TSD_THREADS=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -python -no_init \
+	  scripts/unit_picture.py
 
 # Make targets side by side, each given as name:target:threads, with a log each in the folder given
 # Every log is printed once all have ended, and the call fails if any target failed.

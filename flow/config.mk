@@ -43,6 +43,12 @@ export PLACE_DENSITY = 0.70
 # cells into RVT on slack that the final wires then took back.
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(TSD_ROOT)/flow/scan_stitch.tcl
+# Units held in regions by data flow during global placement, only with TSD_PLACE_GUIDE = 1
+export TSD_PLACE_GUIDE ?= 0
+ifeq ($(TSD_PLACE_GUIDE),1)
+export PRE_GLOBAL_PLACE_TCL = $(TSD_ROOT)/flow/place_guide.tcl
+export PRE_RESIZE_TCL = $(TSD_ROOT)/flow/place_guide_remove.tcl
+endif
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TSD_ROOT)/flow/dont_use.tcl
 
 # Clock tree

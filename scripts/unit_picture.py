@@ -61,14 +61,18 @@ def plain(name):
 
 
 # Inputs
+# TSD_SPEF=placement times a placed DEF on wires estimated from the placement, with an ideal clock.
+# TSD_WIRES names a file of global-route lengths, one 'grt: NET LENGTH PINS' line a net, for a DEF without wires.
 settings = {}
 for name in ("TSD_DEF", "TSD_SPEF", "TSD_PICTURE", "TSD_REPORT"):
     if not os.environ.get(name):
         fail(f"{name} is not set")
     settings[name] = os.environ[name]
-for name in ("TSD_DEF", "TSD_SPEF"):
-    if not os.path.isfile(settings[name]):
-        fail(f"no file {settings[name]}")
+placed = settings["TSD_SPEF"] == "placement"
+wires_file = os.environ.get("TSD_WIRES")
+for path in [settings["TSD_DEF"]] + ([] if placed else [settings["TSD_SPEF"]]) + ([wires_file] if wires_file else []):
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
 def_file = settings["TSD_DEF"]
 threads = int(os.environ.get("TSD_THREADS", "2"))
 set_thread_count(threads)
@@ -106,6 +110,41 @@ core_height = core.dy() / dbu
 die_box = (die.xMin() / dbu - core_x, die.yMin() / dbu - core_y, die.xMax() / dbu - core_x, die.yMax() / dbu - core_y)
 print(f"unit_picture: {plain(block.getName())}, {len(block.getInsts())} instances, "
       f"core {core_width:.2f} x {core_height:.2f} um", flush=True)
+
+# Net lengths: the global routes if given, else the drawn wires, else the pins' half perimeter on a placed DEF
+route_lengths = {}
+if wires_file:
+    with open(wires_file) as wires:
+        for line in wires:
+            fields = line.split()
+            if len(fields) >= 3 and fields[0] == "grt:":
+                route_lengths[plain(fields[1])] = float(fields[2])
+    if not route_lengths:
+        fail(f"no 'grt:' lines in {wires_file}")
+    wire_kind = "global-route"
+elif placed:
+    wire_kind = "half-perimeter"
+else:
+    wire_kind = "routed"
+print(f"unit_picture: {wire_kind} lengths of the nets", flush=True)
+
+
+def half_perimeter(net):
+    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    xs = [(box.xMin() + box.xMax()) / 2 for box in boxes]
+    ys = [(box.yMin() + box.yMax()) / 2 for box in boxes]
+    return (max(xs) - min(xs) + max(ys) - min(ys)) / dbu if boxes else 0.0
+
+
+# Length of a net in um, or None where it has no route
+def net_length(net):
+    if wires_file:
+        return route_lengths.get(plain(net.getName()))
+    if placed:
+        return half_perimeter(net)
+    wire = net.getWire()
+    return None if wire is None else wire.getLength() / dbu
+
 
 # Floorplan plan
 design.evalTclString(f"source {ROOT}/flow/plan.tcl")
@@ -290,7 +329,9 @@ for cell_id in anonymous:
 members = [[] for _ in UNITS]
 for cell in cells.values():
     members[cell["unit"]].append(cell)
-empty = [UNITS[index][1] for index, group in enumerate(members) if not group]
+# A placed design has no clock tree yet
+optional = {"clock"} if placed else set()
+empty = [UNITS[index][1] for index, group in enumerate(members) if not group and UNITS[index][0] not in optional]
 if empty:
     fail(f"no cells in {', '.join(empty)}")
 
@@ -320,6 +361,8 @@ def manhattan(a, b):
 figures = {}
 for index, (key, legend, _, _) in enumerate(UNITS):
     group = members[index]
+    if not group:
+        continue
     registers = [cell for cell in group if cell["register"]]
     planned = PLAN.get(key)
     figures[key] = {
@@ -348,7 +391,7 @@ def signal_iterms(inst, output):
             yield iterm
 
 
-# Trace one read bus: collar flops, the gates between, the nets and their routed length
+# Trace one read bus: collar flops, the gates between, the nets and their length
 def trace_bus(head_pattern, source_pattern):
     head_pattern = re.compile(head_pattern)
     source_pattern = re.compile(source_pattern)
@@ -391,13 +434,12 @@ def trace_bus(head_pattern, source_pattern):
         drivers = [i.getInst().getId() for i in net.getITerms() if i.isOutputSignal()]
         if any(driver in between or driver in sources for driver in drivers):
             nets.append(net)
-    routed = [net for net in nets if net.getWire() is not None]
-    length = sum(net.getWire().getLength() for net in routed) / dbu
+    lengths = [length for length in map(net_length, nets) if length is not None]
     return {"targets": targets, "sources": list(sources.values()), "gates": len(between),
-            "nets": len(nets), "routed": len(routed), "length": length}
+            "nets": len(nets), "routed": len(lengths), "length": sum(lengths)}
 
 
-# Routed wire of the nets from some cells, through repair buffers, to the cells of other units
+# Wire of the nets from some cells, through repair buffers, to the cells of other units
 def onward_wire(start_cells, targets):
     reached = {}
     counted = []
@@ -425,7 +467,7 @@ def onward_wire(start_cells, targets):
     for cell in start_cells:
         for iterm in signal_iterms(cell["inst"], True):
             reaches(iterm.getNet())
-    length = sum(net.getWire().getLength() for net in counted if net.getWire() is not None) / dbu
+    length = sum(length for length in map(net_length, counted) if length is not None)
     return len(counted), length
 
 
@@ -450,12 +492,19 @@ for from_key, to_key in zip(chain, chain[1:]):
                                                  figures[to_key]["register_centroid"])})
 print("unit_picture: traced the read buses and the links between units", flush=True)
 
-# Routed timing at the slow corner
+# Timing at the slow corner
 # The wires are read before the SDC, because its port budgets take the mean clock arrival.
-design.evalTclString(f"read_spef {settings['TSD_SPEF']}")
-design.evalTclString("set ::clock_tree_built 1")
-design.evalTclString(f"read_sdc {ROOT}/constraints/func.sdc")
-design.evalTclString("set_propagated_clock [all_clocks]")
+if placed:
+    design.evalTclString(f"read_sdc {ROOT}/constraints/func.sdc")
+    design.evalTclString(f"source {PLATFORM}/setRC.tcl")
+    design.evalTclString("estimate_parasitics -placement")
+    timing_kind = "on wires estimated from the placement, ideal clock"
+else:
+    design.evalTclString(f"read_spef {settings['TSD_SPEF']}")
+    design.evalTclString("set ::clock_tree_built 1")
+    design.evalTclString(f"read_sdc {ROOT}/constraints/func.sdc")
+    design.evalTclString("set_propagated_clock [all_clocks]")
+    timing_kind = f"on the wires of {os.path.basename(settings['TSD_SPEF'])}"
 design.evalTclString(r"""
 proc unit_cells {pattern regex} {
   set found {}
@@ -561,9 +610,9 @@ for key, figure in figures.items():
 lines += [
     "",
     "Read buses from the collars' read-data flops to the head's registers, and on to stage 0",
-    "Wire is the routed length of the nets between; onward wire that of the nets from the head's registers to",
-    "stage 0. Slack is the worst setup slack in func at the slow corner on the extracted wires, wire delay the",
-    "part of that path spent in nets.",
+    f"Wire is the {wire_kind} length of the nets between; onward wire that of the nets from the head's",
+    f"registers to stage 0. Slack is the worst setup slack in func at the slow corner {timing_kind},",
+    "wire delay the part of that path spent in nets.",
     f"{'bus':<7}{'bits':>5}{'collar flops':>13}  {'their centroid':<15}{'head centroid':<15}{'distance um':>12}"
     f"{'gates':>6}{'nets':>6}{'wire um':>9}{'onward um':>10}{'into ps':>9}{'wire ps':>8}{'onward ps':>10}{'wire ps':>8}",
 ]
@@ -574,7 +623,7 @@ for bus in buses:
                  f"{bus['out'][0]:>10.1f}{bus['out'][1]:>8.1f}")
 for bus in buses:
     if bus["routed"] < bus["nets"]:
-        lines.append(f"{bus['name']}: {bus['nets'] - bus['routed']} of {bus['nets']} nets have no routed wire")
+        lines.append(f"{bus['name']}: {bus['nets'] - bus['routed']} of {bus['nets']} nets have no route")
     lines.append(f"{bus['name']}: worst into the head {bus['into'][2]} -> {bus['into'][3]}")
     lines.append(f"{bus['name']}: worst to stage 0 {bus['out'][2]} -> {bus['out'][3]}")
 lines += [
@@ -588,6 +637,8 @@ for link in links:
     slack, wire, start, end = link["path"]
     lines.append(f"{figures[link['from']]['legend']:<20}{figures[link['to']]['legend']:<20}{link['distance']:>13.1f}"
                  f"{link['register_distance']:>13.1f}{nets:>6}{length:>9.0f}{slack:>10.1f}{wire:>8.1f}  {start} -> {end}")
+lines.append(f"Payload wire: {sum(bus['length'] for bus in buses):.0f} um on the read buses, "
+             f"{sum(link['wire'][1] for link in links):.0f} um from the head to the output queue")
 lines += [
     "",
     "Port paths of the units that the plan puts beside their pins",
