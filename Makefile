@@ -27,6 +27,7 @@ help:
 	@echo "make bench              the bench's ten runs in Verilator"
 	@echo "make kother             the bench at K = 16 and K = 24 against their cases"
 	@echo "make enable-check-bad   the bench on a vector buffer with an extra read enable, which must fail"
+	@echo "make enable-check-gate-bad  the bench with one macro clock gate held open, which must fail"
 	@echo "make xcheck             four-state runs: no control output unknown after reset"
 	@echo "make model              the model's self-checks and the cases against their generator"
 	@echo "make equivalence        the synthesized netlist against the RTL, the final netlist against the synthesized one"
@@ -203,6 +204,28 @@ enable-check-bad:
 	    echo "enable-check-bad: FAIL, the run ended in $${result:-no verdict} without the enable failure"; exit 1; \
 	  fi
 
+# The workload on a copy whose macro 2 has its clock gate held open, which must fail on that macro's clock edges
+ENABLE_GATE_BAD_DIR = $(BENCH_DIR)/enable_gate_bad
+
+.PHONY: enable-check-gate-bad
+enable-check-gate-bad:
+	@rm -rf $(ENABLE_GATE_BAD_DIR) && mkdir -p $(ENABLE_GATE_BAD_DIR)
+	@cp -r rtl tb tests $(ENABLE_GATE_BAD_DIR)/
+	@cd $(ENABLE_GATE_BAD_DIR) && patch -s -p1 < $(CURDIR)/tests/faults/macro_gate_open.patch
+	@echo "enable-check-gate-bad: building the patched copy in $(ENABLE_GATE_BAD_DIR)"
+	@cd $(ENABLE_GATE_BAD_DIR) && $(VERILATOR_BENCH) $(QUICK_BUILD) -Mdir obj -o sim > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	@cd $(ENABLE_GATE_BAD_DIR) && obj/sim +verilator+quiet +test=workload > workload.log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" workload.log | tail -1); \
+	  grep -m 3 "FAIL enable" workload.log; \
+	  grep "enable check: macro 2 (.*clock edges" workload.log; \
+	  others=$$(grep "FAIL enable" workload.log | grep -vc "FAIL enable: macro 2 (vector bank 0 row 1 word 0) has a clock edge"); \
+	  if [ "$$result" = "BENCH FAIL" ] && [ "$$others" -eq 0 ] \
+	    && grep -q "FAIL enable: macro 2 (vector bank 0 row 1 word 0) has a clock edge with chip enable 0 outside shift" workload.log; then \
+	    echo "enable-check-gate-bad: PASS, the enable check failed the workload on the clock edges of the open gate"; \
+	  else \
+	    echo "enable-check-gate-bad: FAIL, the run ended in $${result:-no verdict} without the clock-edge failure on macro 2 alone"; exit 1; \
+	  fi
+
 # Model
 .PHONY: model cases
 model:
@@ -361,7 +384,7 @@ EQUIVALENCE_CORES = $(shell echo $$(( $(NUM_CORES) - $(SCAN_CORES) > 1 ? $(NUM_C
 CI_FINAL_LANES = scan:scan-shift:$(SCAN_CORES) equivalence:equivalence:$(EQUIVALENCE_CORES) checks:ci-final-checks:1
 
 .PHONY: ci-bench ci-layout ci-early ci-final ci-final-checks
-ci-bench: lint model kother xcheck enable-check-bad
+ci-bench: lint model kother xcheck enable-check-bad enable-check-gate-bad
 
 ci-layout: place
 	@mkdir -p $(CI_DIR)/layout

@@ -11,6 +11,28 @@ proc tsd_macro_clock_pins {} {
   return $pins
 }
 
+# Clock gate in front of a macro: the cell that drives its clock pin
+proc tsd_macro_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [tsd_tree_cell_kind [$driver getInst]] eq "gate"} {
+        return [$driver getInst]
+      }
+    }
+  }
+  utl::error FLW 923 "macro_clock: [[$iterm getInst] getName] has no clock gate of its own"
+}
+
+# Clock pins of the macro clock gates
+proc tsd_macro_gate_clock_pins {} {
+  set pins {}
+  foreach iterm [tsd_macro_clock_pins] {
+    lappend pins [[tsd_macro_gate $iterm] findITerm CLK]
+  }
+  return $pins
+}
+
 # Output net of a cell
 proc tsd_output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -114,6 +136,9 @@ proc tsd_collar_clock_pins {inst} {
   }
   set pins {}
   foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
     set clock [get_pins -quiet [get_full_name $cell]/CLK]
     if {[llength $clock]} {
       lappend pins $clock
@@ -190,28 +215,38 @@ proc tsd_pick_tree_net {iterm candidates taken target base slope} {
   return $best
 }
 
-# Two buffers of its own for a macro's clock pin
+# Two buffers of its own for a macro's clock, around its clock gate
 # A macro pin is 25 fF, some fifty register pins' worth: hung straight on the tree it slowed the branch of its
 # own collar by up to 80 ps, and one buffer at the tree driving a long wire to the pin cost 0.75 ps/um. A tap
-# buffer beside the driver of the tree net keeps the tree's load to one input pin, and a drive buffer beside
-# the macro sees only the wire; the tap buffer is returned.
+# buffer beside the driver of the tree net keeps the tree's load to one input pin and drives the wire to the
+# macro. The gate and a drive buffer stand beside the macro pin, the gate first, so the kit's one-strength
+# gate drives only the buffer's input and the buffer, which switches with the gate, drives the pin. The tap
+# buffer is returned.
 proc tsd_macro_clock_buffer {iterm index} {
   set block [ord::get_db_block]
+  set gate [tsd_macro_gate $iterm]
+  set gated [$iterm getNet]
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] macro_clock_tap_$index]
   set drive [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] macro_clock_drive_$index]
   set feed [odb::dbNet_create $block macro_clock_feed_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $feed setSigType CLOCK
+  $gated setSigType CLOCK
   $net setSigType CLOCK
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
+  set clock [$gate findITerm CLK]
+  if {[$clock getNet] ne "NULL"} {
+    $clock disconnect
   }
+  $iterm disconnect
   [$tap findITerm Y] connect $feed
-  [$drive findITerm A] connect $feed
+  $clock connect $feed
+  [$drive findITerm A] connect $gated
   [$drive findITerm Y] connect $net
   $iterm connect $net
   lassign [$iterm getAvgXY] found x y
+  $gate setLocation $x $y
   $drive setLocation $x $y
+  $gate setPlacementStatus PLACED
   $drive setPlacementStatus PLACED
   $tap setPlacementStatus PLACED
   return $tap
@@ -239,8 +274,10 @@ proc tsd_fit_line {pairs} {
   return [list [expr {($sy - $slope * $sx) / $n}] $slope]
 }
 
-# Hang each macro's clock pin, through its buffer, on the open tree net whose arrival lies the offset ahead of its collar
-# The first round assumes 45 ps of buffers and 0.25 ps/um of wire; later rounds use the fit of what was measured.
+# Hang each macro's clock, through its buffers and gate, on the open tree net whose arrival lies the offset ahead of
+# its collar
+# The first round assumes 75 ps of buffers and gate and 0.25 ps/um of wire; later rounds use the fit of what was
+# measured.
 proc tsd_hang_macro_clocks {root_name offset} {
   set candidates [tsd_tree_candidates $root_name 100]
   puts "macro_clock: [llength $candidates] open tree nets to hang macros on"
@@ -258,7 +295,7 @@ proc tsd_hang_macro_clocks {root_name offset} {
     incr index
   }
 
-  set base 45.0
+  set base 75.0
   set slope 0.25
   foreach round {1 2 3 4} {
     # Pick, place and connect
@@ -300,20 +337,20 @@ proc tsd_hang_macro_clocks {root_name offset} {
 proc tsd_report_macro_offsets {file} {
   set report [open $file a]
   puts $report "# SRAM clock offset: collar mean arrival minus macro arrival, ps"
-  puts $report [format "%-60s %9s %9s %9s %9s" macro slow_macro slow_offset fast_macro fast_offset]
+  puts $report [format "%-60s %6s %9s %9s %9s %9s" macro collar slow_macro slow_offset fast_macro fast_offset]
   set offsets {max {} min {}}
   foreach iterm [tsd_macro_clock_pins] {
     set name [[$iterm getInst] getName]
     set pin [get_pins [$iterm getName]]
     set collar [dict get $::tsd_macro_collar $name]
-    set row [list $name]
+    set row [list $name [llength $collar]]
     foreach which {max min} {
       set macro [tsd_arrival $pin $which]
       set offset [expr {[tsd_mean_arrival $collar $which] - $macro}]
       dict lappend offsets $which $offset
       lappend row $macro $offset
     }
-    puts $report [format "%-60s %9.1f %9.1f %9.1f %9.1f" {*}$row]
+    puts $report [format "%-60s %6d %9.1f %9.1f %9.1f %9.1f" {*}$row]
   }
   foreach which {max min} corner {slow fast} {
     set values [lsort -real [dict get $offsets $which]]

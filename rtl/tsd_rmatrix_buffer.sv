@@ -6,6 +6,7 @@ module tsd_rmatrix_buffer
   input  logic          clk,
   input  logic          rst_n,
   input  logic          test_mode,
+  input  logic          scan_en,
   input  logic          bist_mode,
 
   // write port
@@ -55,6 +56,7 @@ module tsd_rmatrix_buffer
         .clk                (clk),
         .rst_n              (rst_n),
         .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .bist_mode          (bist_mode),
         .ce                 (bank_write | bank_read),
         .we                 (bank_write),

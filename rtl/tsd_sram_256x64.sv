@@ -4,6 +4,7 @@ module tsd_sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        bist_mode,
 
   // functional port
@@ -36,6 +37,7 @@ module tsd_sram_256x64 (
 
   logic        macro_ce;
   logic        macro_enable;
+  logic        macro_clk;
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
@@ -85,13 +87,23 @@ module tsd_sram_256x64 (
   // part of a chain and its shifted value must not reach the macro.
   assign macro_enable = macro_ce & ~test_mode;
 
+  // Gate the macro clock on the chip-enable flop, ahead of the test_mode force. The flop holds the value
+  // that the macro samples at its next edge, so the gate passes exactly the enabled edges. An enable from
+  // one flop earlier would pass the edge before the access and block the access itself.
+  tsd_clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (macro_ce),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   // macro
   fakeram_256x64 u_macro (
     .rd_out (macro_rdata),
     .addr_in(macro_addr),
     .we_in  (macro_we),
     .wd_in  (macro_wdata),
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (macro_enable)
   );
 

@@ -6,6 +6,7 @@ module tsd_vector_buffer
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
+  input  logic              scan_en,
   input  logic              bist_mode,
 
   // write port
@@ -62,6 +63,7 @@ module tsd_vector_buffer
           .clk                (clk),
           .rst_n              (rst_n),
           .test_mode          (test_mode),
+          .scan_en            (scan_en),
           .bist_mode          (bist_mode),
           .ce                 (row_write | row_read),
           .we                 (row_write),

@@ -142,6 +142,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set launch {}
   foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
+    if {[string match ICG* [get_property $start ref_name]]} {
+      continue
+    }
     set pin [get_pins -quiet [get_full_name $start]/CLK]
     if {[llength $pin] && [arrival $pin] ne ""} {
       lappend launch [arrival $pin]

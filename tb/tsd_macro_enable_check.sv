@@ -44,6 +44,12 @@ module tsd_macro_enable_check (
   bit       require_every;
   int       violations;
 
+  // macro clock edges by BIST index
+  bit       edges_armed [3];
+  longint   edges [MACROS];
+  longint   enabled_edges [MACROS];
+  longint   bad_edges [MACROS];
+
   for (genvar b = 0; b < 2; b++) begin : vector_bank
     for (genvar r = 0; r < 4; r++) begin : vector_row
       for (genvar w = 0; w < 2; w++) begin : vector_word
@@ -51,6 +57,12 @@ module tsd_macro_enable_check (
         assign pin_ce[INDEX] = tallapoosa_sd_tb.dut.u_vector_buffer.bank[b].row[r].word[w].u_sram.u_macro.ce_in;
         assign pin_we[INDEX] = tallapoosa_sd_tb.dut.u_vector_buffer.bank[b].row[r].word[w].u_sram.u_macro.we_in;
         assign pin_addr[INDEX] = tallapoosa_sd_tb.dut.u_vector_buffer.bank[b].row[r].word[w].u_sram.u_macro.addr_in;
+
+        always @(posedge tallapoosa_sd_tb.dut.u_vector_buffer.bank[b].row[r].word[w].u_sram.u_macro.clk) begin
+          clock_edge(INDEX, tallapoosa_sd_tb.dut.u_vector_buffer.bank[b].row[r].word[w].u_sram.u_macro.ce_in,
+                     tallapoosa_sd_tb.dut.u_vector_buffer.bank[b].row[r].word[w].u_sram.scan_en,
+                     tallapoosa_sd_tb.dut.u_vector_buffer.bank[b].row[r].word[w].u_sram.test_mode);
+        end
       end
     end
   end
@@ -61,6 +73,12 @@ module tsd_macro_enable_check (
       assign pin_ce[INDEX] = tallapoosa_sd_tb.dut.u_rmatrix_buffer.bank[b].word[w].u_sram.u_macro.ce_in;
       assign pin_we[INDEX] = tallapoosa_sd_tb.dut.u_rmatrix_buffer.bank[b].word[w].u_sram.u_macro.we_in;
       assign pin_addr[INDEX] = {1'b0, tallapoosa_sd_tb.dut.u_rmatrix_buffer.bank[b].word[w].u_sram.u_macro.addr_in};
+
+      always @(posedge tallapoosa_sd_tb.dut.u_rmatrix_buffer.bank[b].word[w].u_sram.u_macro.clk) begin
+        clock_edge(INDEX, tallapoosa_sd_tb.dut.u_rmatrix_buffer.bank[b].word[w].u_sram.u_macro.ce_in,
+                   tallapoosa_sd_tb.dut.u_rmatrix_buffer.bank[b].word[w].u_sram.scan_en,
+                   tallapoosa_sd_tb.dut.u_rmatrix_buffer.bank[b].word[w].u_sram.test_mode);
+      end
     end
   end
 
@@ -70,6 +88,12 @@ module tsd_macro_enable_check (
       assign pin_ce[INDEX] = tallapoosa_sd_tb.dut.u_prior_buffer.row[r].word[w].u_sram.u_macro.ce_in;
       assign pin_we[INDEX] = tallapoosa_sd_tb.dut.u_prior_buffer.row[r].word[w].u_sram.u_macro.we_in;
       assign pin_addr[INDEX] = tallapoosa_sd_tb.dut.u_prior_buffer.row[r].word[w].u_sram.u_macro.addr_in;
+
+      always @(posedge tallapoosa_sd_tb.dut.u_prior_buffer.row[r].word[w].u_sram.u_macro.clk) begin
+        clock_edge(INDEX, tallapoosa_sd_tb.dut.u_prior_buffer.row[r].word[w].u_sram.u_macro.ce_in,
+                   tallapoosa_sd_tb.dut.u_prior_buffer.row[r].word[w].u_sram.scan_en,
+                   tallapoosa_sd_tb.dut.u_prior_buffer.row[r].word[w].u_sram.test_mode);
+      end
     end
   end
 
@@ -121,9 +145,13 @@ module tsd_macro_enable_check (
     for (int index = 0; index < MACROS; index++) begin
       reads[index] = 0;
       writes[index] = 0;
+      edges[index] = 0;
+      enabled_edges[index] = 0;
+      bad_edges[index] = 0;
     end
     for (int i = 0; i < 3; i++) begin
       armed[i] = 1'b0;
+      edges_armed[i] = 1'b0;
       checked[i] = 0;
       active[i] = 0;
     end
@@ -237,6 +265,28 @@ module tsd_macro_enable_check (
     end
   endfunction
 
+  // Count one edge at a macro's clock pin
+  // The macro samples its chip enable at this edge, so the value read here is the one it takes. An edge is
+  // exempt only while the wrapper's scan_en or test_mode is 1, and an unknown test input counts as functional.
+  function automatic void clock_edge(int index, logic ce, logic scan_en, logic test_mode);
+    if (!edges_armed[buffer_of(index)]) begin
+      return;
+    end
+    edges[index] = edges[index] + 1;
+    if (ce === 1'b1) begin
+      enabled_edges[index] = enabled_edges[index] + 1;
+    end else if (scan_en !== 1'b1 && test_mode !== 1'b1) begin
+      bad_edges[index] = bad_edges[index] + 1;
+      violations = violations + 1;
+      if (violations <= FAILURES_SHOWN) begin
+        $display("[cycle %0d] FAIL enable: %s has a clock edge with chip enable %b outside shift %s", cycle,
+                 macro_text(index), ce, $sformatf("(scan_en %b, test_mode %b)", scan_en, test_mode));
+      end else if (violations == FAILURES_SHOWN + 1) begin
+        $display("[cycle %0d] further enable failures are counted, not shown", cycle);
+      end
+    end
+  endfunction
+
   // Compare each macro's pins with the access of the cycle before
   always @(negedge clk) begin
     logic       ce;
@@ -278,8 +328,10 @@ module tsd_macro_enable_check (
     end
 
     // count the cycles, then keep this cycle's access
+    // Clock edges count from one cycle after arming, the first edge after the collar's enable flop took the reset.
     for (int i = 0; i < 3; i++) begin
       if (armed[i]) begin
+        edges_armed[i] = 1'b1;
         checked[i] = checked[i] + 1;
         active[i] = active[i] + longint'(access[i]);
       end
@@ -308,6 +360,7 @@ module tsd_macro_enable_check (
     int    counts [3];
     int    failures;
     string unused;
+    longint bad_total;
     names = '{"vector", "R", "prior"};
     firsts = '{0, RMATRIX_BASE, PRIOR_BASE};
     counts = '{RMATRIX_BASE, PRIOR_BASE - RMATRIX_BASE, MACROS - PRIOR_BASE};
@@ -327,6 +380,17 @@ module tsd_macro_enable_check (
     for (int index = 0; index < MACROS; index++) begin
       $display("enable check: %s, %0d functional reads, %0d functional writes", macro_text(index), reads[index],
                writes[index]);
+    end
+
+    // clock edges at each macro pin, from the first cycle after reset
+    bad_total = 0;
+    for (int index = 0; index < MACROS; index++) begin
+      $display("enable check: %s, %0d clock edges, %0d enabled, %0d at a low chip enable outside shift",
+               macro_text(index), edges[index], enabled_edges[index], bad_edges[index]);
+      bad_total = bad_total + bad_edges[index];
+    end
+    if (bad_total != 0) begin
+      $display("enable check: FAIL, %0d macro clock edges met a low or unknown chip enable outside shift", bad_total);
     end
     if (require_every) begin
       unused = "";
