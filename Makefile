@@ -28,6 +28,8 @@ help:
 	@echo "make kother             the bench at K = 16 and K = 24 against their cases"
 	@echo "make enable-check-bad   the bench on a vector buffer with an extra read enable, which must fail"
 	@echo "make enable-check-gate-bad  the bench with one macro clock gate held open, which must fail"
+	@echo "make reset-gate-bad     four-state and reset runs on a write pointer whose gate enable lacks the reset, which must fail"
+	@echo "make enable-census      enable registers of the RTL by load enable and its source, into build/census"
 	@echo "make xcheck             four-state runs: no control output unknown after reset"
 	@echo "make model              the model's self-checks and the cases against their generator"
 	@echo "make equivalence        the synthesized netlist against the RTL, the final netlist against the synthesized one"
@@ -226,6 +228,38 @@ enable-check-gate-bad:
 	    echo "enable-check-gate-bad: FAIL, the run ended in $${result:-no verdict} without the clock-edge failure on macro 2 alone"; exit 1; \
 	  fi
 
+# The reset runs on a copy whose output queue write pointer has lost the reset term of its gate enable, which must fail,
+# after the same fault in four states
+RESET_BAD_DIR = $(BENCH_DIR)/reset_gate_bad
+RESET_BAD_RUNS = reset_traffic reset_repeat
+
+.PHONY: reset-gate-bad
+reset-gate-bad: xcheck-reset-gate-bad
+	@rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)
+	@cp -r rtl tb tests $(RESET_BAD_DIR)/
+	@cd $(RESET_BAD_DIR) && patch -s -p1 < $(CURDIR)/tests/faults/write_pointer_reset_gate.patch
+	@echo "reset-gate-bad: building the patched copy in $(RESET_BAD_DIR)"
+	@cd $(RESET_BAD_DIR) && $(VERILATOR_BENCH) $(QUICK_BUILD) -Mdir obj -o sim > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	@missed=; for run in $(RESET_BAD_RUNS); do \
+	  ( cd $(RESET_BAD_DIR) && obj/sim +verilator+quiet +test=$$run > $$run.log 2>&1 ); \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" $(RESET_BAD_DIR)/$$run.log | tail -1); \
+	  grep -m 2 -E "FAIL|Assertion failed" $(RESET_BAD_DIR)/$$run.log; \
+	  if [ "$$result" = "BENCH FAIL" ] && grep -Eq "FAIL [a-z_]+ beat [0-9]+: expected" $(RESET_BAD_DIR)/$$run.log; then \
+	    echo "reset-gate-bad: $$run failed on a wrong LLR beat"; \
+	  elif [ -z "$$result" ] && grep -q "Assertion failed in tallapoosa_sd_tb.dut.u_output_queue" $(RESET_BAD_DIR)/$$run.log; then \
+	    echo "reset-gate-bad: $$run stopped on an assertion of the output queue"; \
+	  else \
+	    echo "reset-gate-bad: $$run ended in $${result:-no verdict} without a wrong beat or a queue check"; missed="$$missed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "reset-gate-bad: FAIL, the fault was not caught by$$missed"; exit 1; fi
+	@echo "reset-gate-bad: PASS, the four-state run and both reset runs caught the write pointer that the reset missed"
+
+# Enable registers of the RTL, by load enable
+.PHONY: enable-census
+enable-census:
+	$(PYTHON) scripts/enable_census.py --out build/census
+
 # Model
 .PHONY: model cases
 model:
@@ -384,7 +418,7 @@ EQUIVALENCE_CORES = $(shell echo $$(( $(NUM_CORES) - $(SCAN_CORES) > 1 ? $(NUM_C
 CI_FINAL_LANES = scan:scan-shift:$(SCAN_CORES) equivalence:equivalence:$(EQUIVALENCE_CORES) checks:ci-final-checks:1
 
 .PHONY: ci-bench ci-layout ci-early ci-final ci-final-checks
-ci-bench: lint model kother xcheck enable-check-bad enable-check-gate-bad
+ci-bench: lint model kother xcheck enable-check-bad enable-check-gate-bad reset-gate-bad
 
 ci-layout: place
 	@mkdir -p $(CI_DIR)/layout

@@ -158,6 +158,7 @@ module tallapoosa_sd
   tsd_ingress u_ingress (
     .clk             (clk),
     .rst_n           (ingress_rst_n),
+    .scan_en         (scan_en),
     .bist_mode       (bist_mode),
     .qr_valid        (qr_valid),
     .qr_data         (qr_data),
@@ -182,6 +183,7 @@ module tallapoosa_sd
   tsd_prior_ingress u_prior_ingress (
     .clk          (clk),
     .rst_n        (prior_rst_n),
+    .scan_en      (scan_en),
     .bist_mode    (bist_mode),
     .pri_valid    (pri_valid),
     .pri_data     (pri_data),
@@ -207,6 +209,7 @@ module tallapoosa_sd
   tsd_window_ctrl u_window_ctrl (
     .clk          (clk),
     .rst_n        (control_rst_n),
+    .scan_en      (scan_en),
     .close_valid  (close_valid),
     .close_bank   (close_bank),
     .close_vectors(close_vectors),
@@ -319,6 +322,7 @@ module tallapoosa_sd
   tsd_head u_head (
     .clk           (clk),
     .rst_n         (control_rst_n),
+    .scan_en       (scan_en),
     .read_en       (read_en),
     .prior_read_en (prior_read_en),
     .read_tags     (read_tags),

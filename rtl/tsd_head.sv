@@ -7,6 +7,7 @@ module tsd_head
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // issue and read data
   input  logic                              read_en,
@@ -26,6 +27,7 @@ module tsd_head
 
   logic [SLOT-1:0]          issue_delay;
   logic                     capture;
+  logic                     capture_clk;
   logic                     prior_used;
   vector_tags_t             tags;
   logic [8*Y_W-1:0]         receive;
@@ -51,13 +53,21 @@ module tsd_head
     if (read_en) begin
       prior_used <= prior_read_en;
     end
-    if (capture) begin
-      tags <= read_tags;
-      receive <= vector_data;
-      prior <= prior_data;
-      for (int i = 0; i < R_REALS; i++) begin
-        rmatrix[R_W*i +: R_W] <= rmatrix_data[R_W*R_LAYER_ORDER[i] +: R_W];
-      end
+  end
+
+  tsd_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    tags <= read_tags;
+    receive <= vector_data;
+    prior <= prior_data;
+    for (int i = 0; i < R_REALS; i++) begin
+      rmatrix[R_W*i +: R_W] <= rmatrix_data[R_W*R_LAYER_ORDER[i] +: R_W];
     end
   end
 

@@ -5,6 +5,7 @@ module tsd_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 bist_mode,
 
   // QR port
@@ -78,12 +79,18 @@ module tsd_ingress
   logic                long_error;
   errors_t             errors_next;
 
+  // gated clocks
+  logic                close_clk;
+  logic                vector_clk;
+  logic                rmatrix_clk;
+
   // register the port
   tsd_skid_buffer #(
     .WIDTH(QR_W)
   ) u_skid (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .enable   (~bist_mode),
     .in_valid (qr_valid),
     .in_data  (qr_data),
@@ -250,13 +257,22 @@ module tsd_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_full || close_short) begin
-      close_bank <= load_bank;
-      close_vectors <= close_full ? count_next : vector_count;
-      close_errors <= errors_next;
-      close_window <= window_number;
-    end
+  // load the close registers on every beat of an open window
+  // The gate then sees flops alone. A close shuts the window at the edge that
+  // loads it, so the registers hold through the close_valid cycle, the only
+  // one in which the window control reads them.
+  tsd_clock_gate u_close_gate (
+    .clk        (clk),
+    .enable     (beat_valid & window_open),
+    .test_enable(scan_en),
+    .gated_clk  (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
+    close_bank <= load_bank;
+    close_vectors <= close_full ? count_next : vector_count;
+    close_errors <= errors_next;
+    close_window <= window_number;
   end
 
   // write the loading bank
@@ -272,14 +288,34 @@ module tsd_ingress
 
   always_ff @(posedge clk) begin
     wr_bank <= load_bank;
-    if (write_vector) begin
-      vector_wr_vector <= vector_count[VEC_W-1:0];
-      vector_wr_data <= beat[111:0];
-    end
-    if (write_r) begin
-      rmatrix_wr_group <= vector_count[9:3];
-      rmatrix_wr_data <= {beat[95:0], first_half};
-    end
+  end
+
+  // load the write data on every beat that the window state lets write
+  // The beat type is left out of both enables, so the gates see flops alone.
+  // The buffers read these registers only with their write enable, which
+  // keeps the full condition.
+  tsd_clock_gate u_vector_gate (
+    .clk        (clk),
+    .enable     (beat_valid & window_open & group_has_r),
+    .test_enable(scan_en),
+    .gated_clk  (vector_clk)
+  );
+
+  tsd_clock_gate u_rmatrix_gate (
+    .clk        (clk),
+    .enable     (beat_valid & window_open & first_held),
+    .test_enable(scan_en),
+    .gated_clk  (rmatrix_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    vector_wr_vector <= vector_count[VEC_W-1:0];
+    vector_wr_data <= beat[111:0];
+  end
+
+  always_ff @(posedge rmatrix_clk) begin
+    rmatrix_wr_group <= vector_count[9:3];
+    rmatrix_wr_data <= {beat[95:0], first_half};
   end
 
 endmodule

@@ -52,6 +52,7 @@ module tsd_output_queue
   logic [HEADER_COUNT_W-1:0]   header_count;
   logic                        pass_open;
   logic                        first_due;
+  logic                        write_clk;
 
   // output register
   logic                        header_ready;
@@ -93,10 +94,22 @@ module tsd_output_queue
   assign {head_last, head_first, head_llr} = head_entry;
 
   // write the header entries
-  always_ff @(posedge clk) begin
-    if (header_push) begin
-      headers[header_write_pointer] <= header;
+  for (genvar h = 0; h < HEADER_DEPTH; h++) begin : header_entry
+    logic    header_clk;
+    header_t stored;
+
+    tsd_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (header_push & (header_write_pointer == HEADER_POINTER_W'(h))),
+      .test_enable(scan_en),
+      .gated_clk  (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      stored <= header;
     end
+
+    assign headers[h] = stored;
   end
 
   assign header_room = header_count != HEADER_COUNT_W'(HEADER_DEPTH);
@@ -121,15 +134,28 @@ module tsd_output_queue
   assign count_sent = count_kept - OUTPUT_COUNT_W'(1);
 
   // move the data pointers
-  always_ff @(posedge clk) begin
+  // The write pointer's gate is also open in reset, because the reset must
+  // reach the pointer while no LLR is written.
+  tsd_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       write_select <= OUTPUT_DEPTH'(1);
+    end else begin
+      write_select <= {write_select[OUTPUT_DEPTH-2:0], write_select[OUTPUT_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       read_select <= OUTPUT_DEPTH'(1);
       data_count <= '0;
     end else begin
-      if (write_valid) begin
-        write_select <= {write_select[OUTPUT_DEPTH-2:0], write_select[OUTPUT_DEPTH-1]};
-      end
       if (send_data) begin
         read_select <= {read_select[OUTPUT_DEPTH-2:0], read_select[OUTPUT_DEPTH-1]};
         data_count <= count_sent;

@@ -5,6 +5,7 @@ module tsd_prior_ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  bist_mode,
 
   // prior port
@@ -69,6 +70,7 @@ module tsd_prior_ingress
   ) u_skid (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .enable   (~bist_mode),
     .in_valid (pri_valid),
     .in_data  ({pri_tag, pri_first, pri_data}),

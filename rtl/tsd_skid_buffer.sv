@@ -5,6 +5,7 @@ module tsd_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
 
   // port side
@@ -23,6 +24,7 @@ module tsd_skid_buffer #(
   logic             take;
   logic             stall;
   logic             skid_next;
+  logic             skid_clk;
 
   assign take = in_valid & in_ready;
   assign stall = out_valid & ~out_ready;
@@ -50,9 +52,18 @@ module tsd_skid_buffer #(
     if (!stall) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (!skid_valid) begin
-      skid_data <= in_data;
-    end
+  end
+
+  // fill the skid entry only while it is empty
+  tsd_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (~skid_valid),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module tsd_window_ctrl
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // window close and bank configuration
   input  logic                  close_valid,
@@ -62,6 +63,7 @@ module tsd_window_ctrl
   logic                last_vector;
   logic                last_pass;
   logic                issue;
+  logic                decision_clk;
 
   // select the running bank
   assign run_config = bank_config[run_bank];
@@ -92,12 +94,28 @@ module tsd_window_ctrl
   end
 
   // keep the closed windows
-  always_ff @(posedge clk) begin
-    if (close_valid) begin
-      bank_vectors[close_bank] <= close_vectors;
-      bank_errors[close_bank] <= close_errors;
-      bank_window[close_bank] <= close_window;
+  for (genvar b = 0; b < 2; b++) begin : bank
+    logic                close_clk;
+    logic [LEN_W-1:0]    vectors;
+    errors_t             errors;
+    logic [WINDOW_W-1:0] window;
+
+    tsd_clock_gate u_close_gate (
+      .clk        (clk),
+      .enable     (close_valid & (close_bank == 1'(b))),
+      .test_enable(scan_en),
+      .gated_clk  (close_clk)
+    );
+
+    always_ff @(posedge close_clk) begin
+      vectors <= close_vectors;
+      errors <= close_errors;
+      window <= close_window;
     end
+
+    assign bank_vectors[b] = vectors;
+    assign bank_errors[b] = errors;
+    assign bank_window[b] = window;
   end
 
   // step through vectors, passes and banks
@@ -151,23 +169,31 @@ module tsd_window_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_bank <= run_bank;
-      read_vector <= issue_vector;
-      read_tags <= '{last: last_vector, first: first_vector, clip: run_config.clip,
-                     half: run_config.half, shift: run_config.shift};
-    end
+  // load the read request and the header in phase 7
+  // The issue term is too deep for a gate enable, so these registers load at
+  // every decision, whether or not a vector issues. The buffers read them
+  // only with read_en and the output queue only with header_push, and the
+  // head takes read_tags three cycles later, all before the next phase 7.
+  tsd_clock_gate u_decision_gate (
+    .clk        (clk),
+    .enable     (phase == 3'd7),
+    .test_enable(scan_en),
+    .gated_clk  (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    read_bank <= run_bank;
+    read_vector <= issue_vector;
+    read_tags <= '{last: last_vector, first: first_vector, clip: run_config.clip,
+                   half: run_config.half, shift: run_config.shift};
   end
 
   // build the pass header
-  always_ff @(posedge clk) begin
-    if (issue && first_vector) begin
-      header <= '{errors: bank_errors[run_bank], restart: run_config.restart,
-                  clip: run_config.clip, half: run_config.half, shift: run_config.shift,
-                  vectors: run_vectors, length: run_config.length,
-                  passes: run_config.passes, pass: issue_pass, window: run_window};
-    end
+  always_ff @(posedge decision_clk) begin
+    header <= '{errors: bank_errors[run_bank], restart: run_config.restart,
+                clip: run_config.clip, half: run_config.half, shift: run_config.shift,
+                vectors: run_vectors, length: run_config.length,
+                passes: run_config.passes, pass: issue_pass, window: run_window};
   end
 
 endmodule
