@@ -55,6 +55,13 @@ synth:
 count: synth
 	@cat $(SYNTH_DIR)/counts.txt
 
+# Registers equal to another or constant from reset on: synthesis with and without the keep policy, compared
+# by name. CENSUS_COMMIT takes the RTL of a commit, CENSUS_SUMMARY also writes the table to that file.
+.PHONY: register-census
+register-census:
+	$(PYTHON) tools/register_census.py --threads $(NUM_CORES) --out build/census \
+	  $(if $(CENSUS_COMMIT),--commit $(CENSUS_COMMIT)) $(if $(CENSUS_SUMMARY),--summary $(CENSUS_SUMMARY))
+
 # Layout through detailed placement, then the DEF, the slow-corner paths and a picture
 place: synth
 	@mkdir -p $(RESULTS)
