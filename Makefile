@@ -6,6 +6,7 @@ SHELL := /bin/bash
 help:
 	@echo "make synth [K=8]        synthesis"
 	@echo "make count K=16         cells and flops at one K"
+	@echo "make register-census    registers equal to another or constant from reset on [CENSUS_COMMIT=rev]"
 	@echo "make place              layout through detailed placement, DEF, paths and picture"
 	@echo "make place-repair       timing repair of the placed design, and its paths"
 	@echo "make cts                clock tree, macro clock offset and repair"

@@ -90,6 +90,7 @@ module tallapoosa_sd
   logic                    prior_read_en;
   vector_tags_t            read_tags;
   logic [111:0]            vector_rd_data;
+  logic                    read_bank_delayed;
   logic [191:0]            rmatrix_rd_data;
   logic [LLR_BUS_W-1:0]    prior_rd_data;
 
@@ -252,6 +253,7 @@ module tallapoosa_sd
     .rd_bank            (read_bank),
     .rd_vector          (read_vector),
     .rd_data            (vector_rd_data),
+    .rd_bank_delayed    (read_bank_delayed),
     .bist_ce            (bist_ce),
     .bist_we            (bist_we),
     .bist_addr          (bist_addr),
@@ -279,6 +281,7 @@ module tallapoosa_sd
     .rd_bank            (read_bank),
     .rd_group           (read_vector[9:3]),
     .rd_data            (rmatrix_rd_data),
+    .rd_bank_delayed    (read_bank_delayed),
     .bist_ce            (bist_ce),
     .bist_we            (bist_we),
     .bist_addr          (bist_addr),

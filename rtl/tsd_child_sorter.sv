@@ -51,12 +51,18 @@ module tsd_child_sorter
     return result;
   endfunction
 
-  entries_t numbered;
-  entries_t first_step;
-  entries_t second_step;
-  entries_t sorted;
-  entries_t held [2];
-  logic     valid_held [2];
+  entries_t           numbered;
+  entries_t           first_step;
+  entries_t           second_step;
+  entries_t           sorted;
+  entries_t           held [2];
+  logic               valid_held [2];
+  logic [SCORE_W-1:0] first_score [8];
+  logic [7:0]         first_low;
+  logic [3:0]         first_pair;
+  logic [SCORE_W-1:0] second_score [8];
+  logic [1:0]         second_low [8];
+  logic [3:0]         second_half;
 
   // number the children
   for (genvar i = 0; i < 8; i++) begin : source
@@ -68,9 +74,31 @@ module tsd_child_sorter
   assign second_step = exchange(exchange(held[0], 2), 3);
   assign sorted = exchange(exchange(held[1], 4), 5);
 
+  // hold each step's scores and the child bits that its place leaves open
+  // After the first step the children of places 0 to 3 are 0 to 3 and those
+  // of places 4 to 7 are 4 to 7, and places 2 and 3 of each half hold the
+  // other pair than places 0 and 1. After the second step place i + 4 holds
+  // the other half than place i. The child bits that follow are rebuilt.
   always_ff @(posedge clk) begin
-    held[0] <= first_step;
-    held[1] <= second_step;
+    for (int i = 0; i < 8; i++) begin
+      first_score[i] <= first_step[i].score;
+      first_low[i] <= first_step[i].child[0];
+      second_score[i] <= second_step[i].score;
+      second_low[i] <= second_step[i].child[1:0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      first_pair[i] <= first_step[(i % 2) + 4 * (i / 2)].child[1];
+      second_half[i] <= second_step[i].child[2];
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : place
+    assign held[0][i] = {first_score[i], 1'(i / 4), first_pair[(i % 2) + 2 * (i / 4)] ^ 1'((i / 2) % 2),
+                         first_low[i]};
+    assign held[1][i] = {second_score[i], second_half[i % 4] ^ 1'(i / 4), second_low[i]};
+  end
+
+  always_ff @(posedge clk) begin
     valid_held[0] <= in_valid;
     valid_held[1] <= valid_held[0];
     out_valid <= valid_held[1];

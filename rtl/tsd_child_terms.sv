@@ -8,8 +8,9 @@ module tsd_child_terms
   input  logic                              child_clk,
   input  logic                              penalty_clk,
 
-  // diagonal entry, loaded with the vector
+  // diagonal entry, loaded with the vector, and the same entry as held after it
   input  logic signed [R_W-1:0]             diagonal,
+  input  logic signed [R_W-1:0]             held_diagonal,
 
   // vector fields, read from the held payload
   input  logic [3:0]                        shift,
@@ -25,27 +26,44 @@ module tsd_child_terms
   output logic                              half_step
 );
 
+  multiples_t                   held_multiples;
   logic signed [MULTIPLE_W-1:0] multiple [4];
+  logic signed [MULTIPLE_W-1:0] scaled [4];
+  logic signed [R_W-1:0]        term_one;
+  logic [R_W:0]                 term_three;
+  logic [R_W+1:0]               term_five;
+  logic signed [MULTIPLE_W-1:0] term_seven;
   logic [LLR_W-2:0]             cost_one [3];
   logic [LLR_W-1:0]             cost_zero [3];
 
   // form the odd multiples of the diagonal
   always_ff @(posedge capture_clk) begin
-    multiple[0] <= MULTIPLE_W'(diagonal);
-    multiple[1] <= MULTIPLE_W'(diagonal) + (MULTIPLE_W'(diagonal) <<< 1);
-    multiple[2] <= MULTIPLE_W'(diagonal) + (MULTIPLE_W'(diagonal) <<< 2);
-    multiple[3] <= (MULTIPLE_W'(diagonal) <<< 3) - MULTIPLE_W'(diagonal);
+    held_multiples <= hold_multiples(diagonal);
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : multiples
+    assign multiple[i] = multiple_of(held_diagonal, held_multiples, 2 * i + 1);
+    assign scaled[i] = multiple[i] >>> shift;
   end
 
   // scale the multiples and note the bits shifted out
   // A negative amplitude uses floor(-x / 2^sh) = -(floor(x / 2^sh) + r),
-  // where r is set when x has ones below the shift.
+  // where r is set when x has ones below the shift. The top bits of the
+  // scaled 1x, 3x and 5x repeat the sign of the diagonal and are not held.
   always_ff @(posedge child_clk) begin
+    term_one <= scaled[0][R_W-1:0];
+    term_three <= scaled[1][R_W:0];
+    term_five <= scaled[2][R_W+1:0];
+    term_seven <= scaled[3];
     for (int i = 0; i < 4; i++) begin
-      term[i] <= multiple[i] >>> shift;
       round[i] <= |(multiple[i] & ~({MULTIPLE_W{1'b1}} << shift));
     end
   end
+
+  assign term[0] = MULTIPLE_W'(term_one);
+  assign term[1] = {{2{term_one[R_W-1]}}, term_three};
+  assign term[2] = {term_one[R_W-1], term_five};
+  assign term[3] = term_seven;
 
   // split each prior into the cost of a one and of a zero
   always_comb begin

@@ -39,6 +39,23 @@ package tsd_control_pkg;
     logic [WINDOW_W-1:0]   window;
   } header_t;
 
+  // pass header as held, without the three low bits of the length, which are
+  // always zero
+  localparam int HELD_HEADER_W = $bits(header_t) - 3;
+
+  function automatic logic [HELD_HEADER_W-1:0] hold_header(header_t value);
+    return {value.errors, value.restart, value.clip, value.half, value.shift, value.vectors,
+            value.length[LEN_W-1:3], value.passes, value.pass, value.window};
+  endfunction
+
+  function automatic header_t release_header(logic [HELD_HEADER_W-1:0] held);
+    header_t value;
+    {value.errors, value.restart, value.clip, value.half, value.shift, value.vectors,
+     value.length[LEN_W-1:3], value.passes, value.pass, value.window} = held;
+    value.length[2:0] = 3'd0;
+    return value;
+  endfunction
+
   // tags that travel with a vector, shift at the lowest bits
   typedef struct packed {
     logic       last;

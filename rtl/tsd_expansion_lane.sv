@@ -3,7 +3,12 @@
 module tsd_expansion_lane
   import tsd_pkg::*;
   import tsd_stage_pkg::*;
-(
+#(
+  // parents of the root list, which score 0 when valid and 65535 when not
+  parameter bit ROOT = 1'b0,
+  // bits of the residual base that are not copies of its sign
+  parameter int BASE_BITS = BASE_W
+) (
   input  logic                          clk,
 
   // parent, one cycle before its interference is cancelled
@@ -26,13 +31,9 @@ module tsd_expansion_lane
 );
 
   logic                         valid_read;
-  logic [SCORE_W-1:0]           score_read;
   logic                         valid_base;
-  logic [SCORE_W-1:0]           score_base;
-  logic signed [BASE_W-1:0]     shifted;
   logic signed [BASE_W-1:0]     residual_base;
   logic                         valid_residual;
-  logic [SCORE_W-1:0]           score_residual;
   logic [RESIDUAL_W-1:0]        residual [8];
   logic                         valid_distance;
   logic [SCORE_W-1:0]           score_distance;
@@ -41,25 +42,23 @@ module tsd_expansion_lane
   // carry the parent alongside the cancellation
   always_ff @(posedge clk) begin
     valid_read <= parent_valid;
-    score_read <= parent_score;
     valid_base <= valid_read;
-    score_base <= score_read;
   end
 
-  // scale the base
-  assign shifted = base >>> shift;
-
-  // register the scaled base where a lane has a cycle to spare
+  // scale the base, and register it where a lane has a cycle to spare
+  // The bits above BASE_BITS repeat its sign and are not held.
   if (SPLIT_RESIDUAL) begin : split
+    logic signed [BASE_BITS-1:0] base_held;
+
     always_ff @(posedge clk) begin
-      residual_base <= shifted;
+      base_held <= BASE_BITS'(base >>> shift);
       valid_residual <= valid_base;
-      score_residual <= score_base;
     end
+
+    assign residual_base = BASE_W'(base_held);
   end else begin : direct
-    assign residual_base = shifted;
+    assign residual_base = base >>> shift;
     assign valid_residual = valid_base;
-    assign score_residual = score_base;
   end
 
   // take each child's residual magnitude, saturated to 8 bits
@@ -90,7 +89,36 @@ module tsd_expansion_lane
   always_ff @(posedge clk) begin
     distance_residual <= residual;
     valid_distance <= valid_residual;
-    score_distance <= score_residual;
+  end
+
+  // carry the parent score
+  // A root parent's score follows from its valid bit, so a root lane carries
+  // the valid bit alone.
+  if (ROOT) begin : root
+    // verilator lint_off UNUSEDSIGNAL
+    logic [SCORE_W-1:0] unused_score;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign unused_score = parent_score;
+    assign score_distance = {SCORE_W{~valid_distance}};
+  end else begin : scored
+    logic [SCORE_W-1:0] score_read;
+    logic [SCORE_W-1:0] score_base;
+    logic [SCORE_W-1:0] score_residual;
+
+    always_ff @(posedge clk) begin
+      score_read <= parent_score;
+      score_base <= score_read;
+      score_distance <= score_residual;
+    end
+
+    if (SPLIT_RESIDUAL) begin : split
+      always_ff @(posedge clk) begin
+        score_residual <= score_base;
+      end
+    end else begin : direct
+      assign score_residual = score_base;
+    end
   end
 
   // add the scaled distance and the penalty to the parent score

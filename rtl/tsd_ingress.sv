@@ -49,7 +49,8 @@ module tsd_ingress
   logic                is_other;
 
   // window state
-  config_t             next_config;
+  logic [HELD_CONFIG_W-1:0] next_config;
+  logic [1:0][HELD_CONFIG_W-1:0] bank_config_held;
   config_t             packet_config;
   logic                window_open;
   logic                load_bank;
@@ -129,6 +130,7 @@ module tsd_ingress
   // A start closes a window that holds vectors and stays at the head; the
   // next cycle it opens the other bank once that bank is free.
   assign window_length = bank_config[load_bank].length;
+  assign bank_config = {release_config(bank_config_held[1]), release_config(bank_config_held[0])};
   assign close_short = beat_valid & is_start & window_open & (vector_count != '0);
   assign restart_window = beat_valid & is_start & window_open & (vector_count == '0);
   assign open_window = beat_valid & is_start & ~window_open & ~bank_ready[load_bank];
@@ -167,9 +169,9 @@ module tsd_ingress
   // track the open window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_config <= '{restart: DEFAULT_RESTART, clip: DEFAULT_CLIP, half: DEFAULT_HALF,
-                       shift: DEFAULT_SHIFT, length: DEFAULT_LENGTH, passes: DEFAULT_PASSES};
-      bank_config <= '0;
+      next_config <= hold_config('{restart: DEFAULT_RESTART, clip: DEFAULT_CLIP, half: DEFAULT_HALF,
+                                   shift: DEFAULT_SHIFT, length: DEFAULT_LENGTH, passes: DEFAULT_PASSES});
+      bank_config_held <= '0;
       window_open <= 1'b0;
       load_bank <= 1'b0;
       vector_count <= '0;
@@ -183,12 +185,12 @@ module tsd_ingress
       window_number <= '0;
     end else begin
       if (beat_valid && is_config) begin
-        next_config <= packet_config;
+        next_config <= hold_config(packet_config);
       end
 
       // open or restart a window
       if (open_window || restart_window) begin
-        bank_config[load_bank] <= next_config;
+        bank_config_held[load_bank] <= next_config;
         window_open <= 1'b1;
         vector_count <= '0;
         final_vector <= 1'b0;

@@ -5,13 +5,15 @@ module tsd_interference
   import tsd_stage_pkg::*;
 #(
   parameter int LEVEL = 0,
-  localparam int TERMS = interference_terms(LEVEL)
+  localparam int TERMS = interference_terms(LEVEL),
+  localparam int BASE_BITS = base_bits(LEVEL)
 ) (
   input  logic                             clk,
   input  logic                             capture_clk,
 
-  // row of the level, loaded with the vector
+  // row of the level, loaded with the vector, and the same row as held after it
   input  logic signed [R_W-1:0]            row [TERMS],
+  input  logic signed [R_W-1:0]            held_row [TERMS],
   input  logic signed [Y_W-1:0]            y,
 
   // decided symbols of each lane's parent, one cycle before the base
@@ -19,8 +21,9 @@ module tsd_interference
   output logic signed [BASE_W-1:0]         base [LANES]
 );
 
-  logic signed [R_W-1:0]        multiple1 [TERMS];
-  logic signed [R_W+1:0]        multiple3 [TERMS];
+  multiples_t                   held_multiples [TERMS];
+  logic signed [MULTIPLE_W-1:0] multiple1 [TERMS];
+  logic signed [MULTIPLE_W-1:0] multiple3 [TERMS];
   logic signed [MULTIPLE_W-1:0] multiple5 [TERMS];
   logic signed [MULTIPLE_W-1:0] multiple7 [TERMS];
   logic [3:0]                   held_select [LANES][TERMS];
@@ -29,15 +32,20 @@ module tsd_interference
   // form the odd multiples of the row
   always_ff @(posedge capture_clk) begin
     for (int m = 0; m < TERMS; m++) begin
-      multiple1[m] <= row[m];
-      multiple3[m] <= (R_W+2)'(row[m]) + ((R_W+2)'(row[m]) <<< 1);
-      multiple5[m] <= MULTIPLE_W'(row[m]) + (MULTIPLE_W'(row[m]) <<< 2);
-      multiple7[m] <= (MULTIPLE_W'(row[m]) <<< 3) - MULTIPLE_W'(row[m]);
+      held_multiples[m] <= hold_multiples(row[m]);
     end
   end
 
+  for (genvar m = 0; m < TERMS; m++) begin : multiples
+    assign multiple1[m] = multiple_of(held_row[m], held_multiples[m], 1);
+    assign multiple3[m] = multiple_of(held_row[m], held_multiples[m], 3);
+    assign multiple5[m] = multiple_of(held_row[m], held_multiples[m], 5);
+    assign multiple7[m] = multiple_of(held_row[m], held_multiples[m], 7);
+  end
+
   for (genvar n = 0; n < LANES; n++) begin : lane
-    logic signed [BASE_W-1:0] sum;
+    logic signed [BASE_W-1:0]    sum;
+    logic signed [BASE_BITS-1:0] base_held;
 
     // decode the parent symbols into one-hot magnitudes and signs
     // The decode is registered, so the sum's cycle starts at the select.
@@ -59,17 +67,21 @@ module tsd_interference
       sum = BASE_W'(y);
       for (int m = 0; m < TERMS; m++) begin
         logic signed [MULTIPLE_W-1:0] term;
-        term = ({MULTIPLE_W{held_select[n][m][0]}} & MULTIPLE_W'(multiple1[m]))
-             | ({MULTIPLE_W{held_select[n][m][1]}} & MULTIPLE_W'(multiple3[m]))
+        term = ({MULTIPLE_W{held_select[n][m][0]}} & multiple1[m])
+             | ({MULTIPLE_W{held_select[n][m][1]}} & multiple3[m])
              | ({MULTIPLE_W{held_select[n][m][2]}} & multiple5[m])
              | ({MULTIPLE_W{held_select[n][m][3]}} & multiple7[m]);
         sum = sum + (held_negate[n][m] ? ~BASE_W'(term) : BASE_W'(term)) + BASE_W'(held_negate[n][m]);
       end
     end
 
+    // register the base
+    // The bits above BASE_BITS repeat its sign and are not held.
     always_ff @(posedge clk) begin
-      base[n] <= sum;
+      base_held <= BASE_BITS'(sum);
     end
+
+    assign base[n] = BASE_W'(base_held);
   end
 
 endmodule

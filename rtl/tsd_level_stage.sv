@@ -51,6 +51,7 @@ module tsd_level_stage
   logic                        parent_valid [LANES:K-1];
   logic [SCORE_W-1:0]          parent_score [LANES:K-1];
   logic signed [Y_W-1:0]       y_value;
+  logic signed [R_W-1:0]       row_held [TERMS+1];
   logic [3:0]                  shift_value;
 
   logic signed [BASE_W-1:0]    base [LANES];
@@ -142,14 +143,44 @@ module tsd_level_stage
   end
 
   // capture the vector
-  // Parents 0 to LANES-1 are read straight from the input in the capture
-  // cycle, so only the later parents' scores are held.
   always_ff @(posedge capture_clk) begin
     payload_held <= kept_payload;
     y_value <= in_payload[y_offset(IN_LEVELS) + Y_W*LEVEL +: Y_W];
-    for (int p = LANES; p < K; p++) begin
-      parent_valid[p] <= in_list_valid[p];
-      parent_score[p] <= in_list_score[p];
+  end
+
+  // hold the later parents
+  // Parents 0 to LANES-1 are read straight from the input in the capture
+  // cycle, so only the later parents' scores are held. Level 7 reads all of
+  // its parents from the input, because the root list is constant.
+  if (LEVEL == 7) begin : root_parents
+    for (genvar p = LANES; p < K; p++) begin : parent
+      assign parent_valid[p] = in_list_valid[p];
+      assign parent_score[p] = in_list_score[p];
+    end
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      in_list_valid == K'(1) && in_list_score == {{(K-1)*SCORE_W{1'b1}}, {SCORE_W{1'b0}}});
+  end else begin : held_parents
+    always_ff @(posedge capture_clk) begin
+      for (int p = LANES; p < K; p++) begin
+        parent_valid[p] <= in_list_valid[p];
+        parent_score[p] <= in_list_score[p];
+      end
+    end
+  end
+
+  // hold the level's R row, diagonal first, for the multiples
+  // An odd level passes its layer's row on, so the held payload has it
+  // already; an even level drops the row and keeps a copy of its own.
+  if (LEVEL % 2 == 1) begin : row_in_payload
+    for (genvar e = 0; e <= TERMS; e++) begin : entry
+      assign row_held[e] = payload_held[r_entry_offset(LEVEL, LAYER, e) +: R_W];
+    end
+  end else begin : row_copy
+    always_ff @(posedge capture_clk) begin
+      for (int e = 0; e <= TERMS; e++) begin
+        row_held[e] <= in_payload[r_entry_offset(IN_LEVELS, LAYER, e) +: R_W];
+      end
     end
   end
 
@@ -174,6 +205,7 @@ module tsd_level_stage
     .child_clk   (child_clk),
     .penalty_clk (penalty_clk),
     .diagonal    (in_payload[r_entry_offset(IN_LEVELS, LAYER, 0) +: R_W]),
+    .held_diagonal(row_held[0]),
     .shift       (payload_held[tag_offset(LEVEL) + TAG_SHIFT +: 4]),
     .half        (payload_held[tag_offset(LEVEL) + TAG_HALF]),
     .priors      (level_priors),
@@ -218,7 +250,10 @@ module tsd_level_stage
 
   // expand every parent into its eight children
   for (genvar n = 0; n < LANES; n++) begin : lane
-    tsd_expansion_lane u_lane (
+    tsd_expansion_lane #(
+      .ROOT     (LEVEL == 7),
+      .BASE_BITS(base_bits(LEVEL))
+    ) u_lane (
       .clk          (clk),
       .parent_valid (lane_valid[n]),
       .parent_score (lane_score[n]),
@@ -292,6 +327,7 @@ module tsd_level_stage
     // cancel the interference of the decided symbols
     if (TERMS > 0) begin : cancel
       logic signed [R_W-1:0]       row [TERMS];
+      logic signed [R_W-1:0]       held_row [TERMS];
       logic [SYMBOL_W*TERMS-1:0]   lane_symbols [LANES];
 
       // take the row in term order: Re, Im of each higher layer on an even
@@ -299,6 +335,7 @@ module tsd_level_stage
       for (genvar m = 0; m < TERMS; m++) begin : term
         localparam int ENTRY = 1 + ((LEVEL % 2 == 0) ? m : (m ^ 1));
         assign row[m] = in_payload[r_entry_offset(IN_LEVELS, LAYER, ENTRY) +: R_W];
+        assign held_row[m] = row_held[ENTRY];
       end
 
       for (genvar n = 0; n < LANES; n++) begin : read
@@ -318,6 +355,7 @@ module tsd_level_stage
         .clk         (clk),
         .capture_clk (capture_clk),
         .row         (row),
+        .held_row    (held_row),
         .y           (y_value),
         .symbols     (lane_symbols),
         .base        (base)

@@ -46,7 +46,7 @@ module tsd_output_queue
   logic                        head_last;
 
   // header entries
-  header_t                     headers [HEADER_DEPTH];
+  logic [HELD_HEADER_W-1:0]    headers [HEADER_DEPTH];
   logic [HEADER_POINTER_W-1:0] header_write_pointer;
   logic [HEADER_POINTER_W-1:0] header_read_pointer;
   logic [HEADER_COUNT_W-1:0]   header_count;
@@ -95,8 +95,8 @@ module tsd_output_queue
 
   // write the header entries
   for (genvar h = 0; h < HEADER_DEPTH; h++) begin : header_entry
-    logic    header_clk;
-    header_t stored;
+    logic                     header_clk;
+    logic [HELD_HEADER_W-1:0] stored;
 
     tsd_clock_gate u_clock_gate (
       .clk        (clk),
@@ -106,7 +106,7 @@ module tsd_output_queue
     );
 
     always_ff @(posedge header_clk) begin
-      stored <= header;
+      stored <= hold_header(header);
     end
 
     assign headers[h] = stored;
@@ -121,8 +121,9 @@ module tsd_output_queue
   assign header_ready = ~pass_open & (header_count != '0);
   assign data_ready = pass_open & (data_count != '0);
   assign beat_ready = header_ready | data_ready;
-  assign beat_data = header_ready ? {{(LLR_BUS_W - $bits(header_t)){1'b0}}, headers[header_read_pointer]}
-                                  : head_llr;
+  assign beat_data = header_ready
+                   ? {{(LLR_BUS_W - $bits(header_t)){1'b0}}, release_header(headers[header_read_pointer])}
+                   : head_llr;
   assign load = ~llr_valid | llr_ready;
   assign send_header = load & header_ready;
   assign send_data = load & data_ready;

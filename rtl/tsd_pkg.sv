@@ -63,6 +63,22 @@ package tsd_pkg;
     logic [1:0] passes;
   } config_t;
 
+  // configuration as held
+  // A window length is a whole number of groups of eight vectors, so its
+  // three low bits are always zero and are not held.
+  localparam int HELD_CONFIG_W = $bits(config_t) - 3;
+
+  function automatic logic [HELD_CONFIG_W-1:0] hold_config(config_t value);
+    return {value.restart, value.clip, value.half, value.shift, value.length[LEN_W-1:3], value.passes};
+  endfunction
+
+  function automatic config_t release_config(logic [HELD_CONFIG_W-1:0] held);
+    config_t value;
+    {value.restart, value.clip, value.half, value.shift, value.length[LEN_W-1:3], value.passes} = held;
+    value.length[2:0] = 3'd0;
+    return value;
+  endfunction
+
   // window error flags
   typedef struct packed {
     logic orphan;

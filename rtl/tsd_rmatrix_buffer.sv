@@ -21,6 +21,9 @@ module tsd_rmatrix_buffer
   input  logic [6:0]    rd_group,
   output logic [191:0]  rd_data,
 
+  // read bank two cycles after the read, from the vector buffer's select
+  input  logic          rd_bank_delayed,
+
   // BIST broadcast
   input  logic          bist_ce,
   input  logic          bist_we,
@@ -36,8 +39,6 @@ module tsd_rmatrix_buffer
 );
 
   logic [191:0] bank_words [2];
-  logic         select_issued;
-  logic         select_macro;
   logic         select_read;
 
   // banks and words
@@ -79,12 +80,10 @@ module tsd_rmatrix_buffer
   end
 
   // delay the read select to the read data
+  // The first two stages of the select are the vector buffer's, which every
+  // pass read reaches as well.
   always_ff @(posedge clk) begin
-    if (rd_en) begin
-      select_issued <= rd_bank;
-    end
-    select_macro <= select_issued;
-    select_read <= select_macro;
+    select_read <= rd_bank_delayed;
   end
 
   // select the read bank

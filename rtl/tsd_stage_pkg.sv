@@ -103,4 +103,48 @@ package tsd_stage_pkg;
     return 2 * (3 - level / 2);
   endfunction
 
+  // bits that a registered residual base holds; the bits above repeat its sign
+  // y alone has Y_W bits, and y less two terms of at most 7 x 2048 has 17.
+  function automatic int base_bits(int level);
+    case (interference_terms(level))
+      0: return Y_W;
+      2: return BASE_W - 1;
+      default: return BASE_W;
+    endcase
+  endfunction
+
+  // odd multiples of an R entry x as held
+  // The low bits of 3x, 5x and 7x repeat those of x and 3x, and the top bits
+  // of 3x and 5x the sign of x, so only the bits between are held.
+  typedef struct packed {
+    logic [R_W-1:0] three;
+    logic [R_W-1:0] five;
+    logic [R_W:0]   seven;
+  } multiples_t;
+
+  function automatic multiples_t hold_multiples(logic signed [R_W-1:0] x);
+    logic signed [MULTIPLE_W-1:0] wide;
+    // verilator lint_off UNUSEDSIGNAL
+    logic signed [MULTIPLE_W-1:0] three;
+    logic signed [MULTIPLE_W-1:0] five;
+    logic signed [MULTIPLE_W-1:0] seven;
+    // verilator lint_on UNUSEDSIGNAL
+    wide = MULTIPLE_W'(x);
+    three = wide + (wide <<< 1);
+    five = wide + (wide <<< 2);
+    seven = (wide <<< 3) - wide;
+    return '{three: three[R_W:1], five: five[R_W+1:2], seven: seven[MULTIPLE_W-1:2]};
+  endfunction
+
+  // rebuild one odd multiple (1, 3, 5 or 7) of x from x and the held bits
+  function automatic logic signed [MULTIPLE_W-1:0] multiple_of(logic signed [R_W-1:0] x, multiples_t held,
+                                                               int factor);
+    case (factor)
+      1: return MULTIPLE_W'(x);
+      3: return {{2{x[R_W-1]}}, held.three, x[0]};
+      5: return {x[R_W-1], held.five, x[1:0]};
+      default: return {held.seven, held.three[0], x[0]};
+    endcase
+  endfunction
+
 endpackage

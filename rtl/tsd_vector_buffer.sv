@@ -20,6 +20,7 @@ module tsd_vector_buffer
   input  logic              rd_bank,
   input  logic [VEC_W-1:0]  rd_vector,
   output logic [111:0]      rd_data,
+  output logic              rd_bank_delayed,
 
   // BIST broadcast
   input  logic              bist_ce,
@@ -94,6 +95,9 @@ module tsd_vector_buffer
     select_macro <= select_issued;
     select_read <= 8'd1 << select_macro;
   end
+
+  // The R buffer takes its read select from this pipeline.
+  assign rd_bank_delayed = select_macro[2];
 
   // select the read row
   always_comb begin

@@ -57,6 +57,9 @@ module tsd_window_ctrl
   logic [OUTPUT_COUNT_W-1:0] credits;
   config_t             run_config;
 
+  // pass header as held
+  logic [HELD_HEADER_W-1:0] header_held;
+
   // issue decision
   logic                prior_ok;
   logic                first_vector;
@@ -190,10 +193,12 @@ module tsd_window_ctrl
 
   // build the pass header
   always_ff @(posedge decision_clk) begin
-    header <= '{errors: bank_errors[run_bank], restart: run_config.restart,
-                clip: run_config.clip, half: run_config.half, shift: run_config.shift,
-                vectors: run_vectors, length: run_config.length,
-                passes: run_config.passes, pass: issue_pass, window: run_window};
+    header_held <= hold_header('{errors: bank_errors[run_bank], restart: run_config.restart,
+                                 clip: run_config.clip, half: run_config.half, shift: run_config.shift,
+                                 vectors: run_vectors, length: run_config.length,
+                                 passes: run_config.passes, pass: issue_pass, window: run_window});
   end
+
+  assign header = release_header(header_held);
 
 endmodule
