@@ -22,11 +22,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
-# Outline frozen at RTL freeze: the routed design of run R06 holds 45,456 um2 of cells, taps and macros, which
-# at 66% need 68,873 um2 of core; at 3:2 on the row and site grid that is 321.57 x 214.38 um (794 rows).
-# A margin of 2.16 um to the die.
-export DIE_AREA = 0 0 325.89 218.70
-export CORE_AREA = 2.16 2.16 323.73 216.54
+# Outline frozen at RTL freeze 2: the placed design of run R19, in the outline of release 1.1, holds 42,742 um2 of
+# cells, taps and macros, which at 66% need 64,761 um2 of core; at 3:2 on the row and site grid that is
+# 311.85 x 207.90 um (770 rows, 5,775 sites). The macro columns reach 203 um with their halo. A margin of
+# 2.16 um to the die.
+export DIE_AREA = 0 0 316.17 212.22
+export CORE_AREA = 2.16 2.16 314.01 210.06
 export PRE_FLOORPLAN_TCL = $(TSD_ROOT)/flow/dont_use.tcl
 export FOOTPRINT_TCL = $(TSD_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(TSD_ROOT)/flow/scan_swap.tcl

@@ -15,8 +15,8 @@ set ::plan(macro_offset_max) 90
 set ::plan(min_routing_layer) M2
 set ::plan(max_routing_layer) M7
 
-# Core frozen at RTL freeze, in um
-set ::plan(core) {321.57 214.38}
+# Core frozen at RTL freeze 2, in um
+set ::plan(core) {311.85 207.90}
 
 # Outline, in um from the core's lower left corner
 set ::plan(ingress_strip) 10.0

@@ -112,3 +112,8 @@ output_ns = [0.0, 0.36]
 
 [power]
 workload = "test=workload"
+
+# workload power of release 2.0, the project's own goal
+[[goal]]
+figure = "power_mw"
+max = 200
