@@ -59,7 +59,10 @@ export PRE_CTS_TCL = $(TSD_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(TSD_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # The trunk gets its own rule after repair, so the builder applies none.
-export CTS_ARGS = -max_skew 30 -max_sink_slew 60 -apply_ndr none
+# The tree keeps to one buffer family, and it took the LVT one for the netlist of RTL freeze 2, which added 13% of
+# latency (insertion up to 399 ps of the 400 allowed, run R20); release 1.1's tree had taken the SLVT one.
+export CTS_ARGS = -max_skew 30 -max_sink_slew 60 -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Routing

@@ -4,9 +4,11 @@ set block [ord::get_db_block]
 set ::eco_report $::env(REPORTS_DIR)/5_3_eco.rpt
 file delete $::eco_report
 
-# Margins of the check in ps, above 0 only to plant misses that exercise the repair on a clean layout
+# Margins of the check in ps; larger ones plant misses that exercise the repair on a clean layout
+# Hold has 3 ps by default, because the routed report read an endpoint 2 ps worse than this stage did
+# (run R20: +1.0 ps here, -1.0 ps there, at a skid entry on the prior port).
 set ::eco_setup_margin [expr {[info exists ::env(TSD_ECO_SETUP_MARGIN)] ? $::env(TSD_ECO_SETUP_MARGIN) : 0}]
-set ::eco_hold_margin [expr {[info exists ::env(TSD_ECO_HOLD_MARGIN)] ? $::env(TSD_ECO_HOLD_MARGIN) : 0}]
+set ::eco_hold_margin [expr {[info exists ::env(TSD_ECO_HOLD_MARGIN)] ? $::env(TSD_ECO_HOLD_MARGIN) : 3}]
 
 # Time the routed wires at both corners
 proc eco_extract {name} {

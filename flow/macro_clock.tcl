@@ -188,14 +188,14 @@ proc tsd_driver_xy {net} {
 }
 
 # Tree net for one macro buffer: the arrival plus the buffers and their wire closest to the aim, driver within 300 um
-# The buffer delay is base + slope * distance, fitted on the measured delays; each net takes three tap buffers at most.
+# The buffer delay is base + slope * distance, fitted on the measured delays; each net takes four tap buffers at most.
 proc tsd_pick_tree_net {iterm candidates taken target base slope} {
   lassign [$iterm getAvgXY] found x y
   set best {}
   set best_cost 1e30
   foreach candidate $candidates {
     lassign $candidate net arrival box
-    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 3} {
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} {
       continue
     }
     lassign [tsd_driver_xy $net] driver_x driver_y
@@ -279,7 +279,9 @@ proc tsd_fit_line {pairs} {
 # The first round assumes 75 ps of buffers and gate and 0.25 ps/um of wire; later rounds use the fit of what was
 # measured.
 proc tsd_hang_macro_clocks {root_name offset} {
-  set candidates [tsd_tree_candidates $root_name 100]
+  # Nets from 60 ps on serve: with its gate a macro's chain takes about 94 ps, and in the outline of RTL freeze 2
+  # the north ends of the vector columns found no net from 100 ps on early enough (run R20: 8 ps ahead).
+  set candidates [tsd_tree_candidates $root_name 60]
   puts "macro_clock: [llength $candidates] open tree nets to hang macros on"
   set ::tsd_macro_collar {}
   set buffers {}
@@ -297,22 +299,19 @@ proc tsd_hang_macro_clocks {root_name offset} {
 
   set base 75.0
   set slope 0.25
+  set residual {}
+  set best {}
   foreach round {1 2 3 4} {
     # Pick, place and connect
+    # A macro aims off by its own residual of the last fit, because one line over all 34 left some 30 ps late.
     set taken {}
     set chosen {}
     foreach iterm [tsd_macro_clock_pins] {
       set name [[$iterm getInst] getName]
-      set buffer [dict get $buffers $name]
-      set input [$buffer findITerm A]
       set target [expr {[tsd_mean_arrival [dict get $::tsd_macro_collar $name] max] - $offset}]
-      lassign [tsd_pick_tree_net $iterm $candidates $taken $target $base $slope] net arrival distance
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $net
-      lassign [tsd_driver_xy $net] x y
-      $buffer setLocation $x $y
+      set aim [expr {$target - ([dict exists $residual $name] ? [dict get $residual $name] : 0.0)}]
+      lassign [tsd_pick_tree_net $iterm $candidates $taken $aim $base $slope] net arrival distance
+      tsd_connect_macro_buffer [dict get $buffers $name] $net
       dict incr taken [$net getName]
       dict set chosen $name [list $net $arrival $target $distance]
     }
@@ -325,12 +324,44 @@ proc tsd_hang_macro_clocks {root_name offset} {
       lassign [dict get $chosen $name] net arrival target distance
       set actual [tsd_arrival [get_pins [$iterm getName]] max]
       lappend pairs [list $distance [expr {$actual - $arrival}]]
+      set error [expr {abs($actual - $target)}]
+      if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
+        dict set best $name [list $net $error]
+      }
       puts [format "macro_clock: round %d, %s on %s, %.0f um away, at %.1f ps, aim %.1f ps" \
         $round $name [$net getName] $distance $actual $target]
     }
     lassign [tsd_fit_line $pairs] base slope
     puts [format "macro_clock: round %d, buffer delay %.1f ps + %.3f ps/um" $round $base $slope]
+
+    # Keep each macro's error against the new fit
+    foreach iterm [tsd_macro_clock_pins] {
+      set name [[$iterm getInst] getName]
+      lassign [dict get $chosen $name] net arrival target distance
+      set actual [tsd_arrival [get_pins [$iterm getName]] max]
+      dict set residual $name [expr {$actual - ($arrival + $base + $slope * $distance)}]
+    }
   }
+
+  # Hang each macro on the net of its closest round
+  foreach iterm [tsd_macro_clock_pins] {
+    set name [[$iterm getInst] getName]
+    lassign [dict get $best $name] net error
+    tsd_connect_macro_buffer [dict get $buffers $name] $net
+    puts [format "macro_clock: %s kept on %s, %.1f ps from its aim" $name [$net getName] $error]
+  }
+  estimate_parasitics -placement
+}
+
+# Connect a macro's tap buffer to a tree net and place it beside the net's driver
+proc tsd_connect_macro_buffer {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  lassign [tsd_driver_xy $net] x y
+  $buffer setLocation $x $y
 }
 
 # Macro clock arrival against its collar's, at both corners
