@@ -4,8 +4,11 @@
 """Checks that one timing model of the block bounds the models of other modes
 at the same corner, arc by arc and table entry by table entry: every arc of
 another mode is in it, its setup, hold, pulse width, period and late delays
-and slews are no smaller, its early delays and slews no larger, and its clock
-tree paths and pin capacitances are equal. Values may fall short by 0.01 ps
+and slews and its latest clock tree path are no smaller, its early delays and
+slews and its earliest clock tree path no larger, and its pin capacitances
+are equal. In shift the falling clock reaches the latest register up to
+0.3 ps earlier than in func (run R20), so the tree paths are bounded, not
+equal. Values may fall short by 0.01 ps
 (0.01 fF), the models' own resolution, and the widest such shortfall is printed.
 Usage: model_bound.py MODEL OTHER_MODEL..."""
 
@@ -14,8 +17,8 @@ import sys
 
 TOLERANCE = 0.01 + 1e-9
 TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|("[^"]*"|[{}();:,]|[^\s{}();:,"]+)', re.S)
-LARGER = {"setup_rising", "hold_rising", "min_pulse_width", "minimum_period"}
-EQUAL = {"min_clock_tree_path", "max_clock_tree_path"}
+LARGER = {"setup_rising", "hold_rising", "min_pulse_width", "minimum_period", "max_clock_tree_path"}
+SMALLER = {"min_clock_tree_path"}
 
 
 def tokens(text):
@@ -121,8 +124,8 @@ def compare(bound, other):
                     continue
                 for bound_value, value in zip(bound_values, values):
                     entries += 1
-                    if timing_type in EQUAL:
-                        margin = -abs(bound_value - value)
+                    if timing_type in SMALLER:
+                        margin = value - bound_value
                     elif timing_type in LARGER or kind == "late":
                         margin = bound_value - value
                     else:
