@@ -177,6 +177,65 @@ Unit                              Job
 ``tsd_clock_gate``, ``tsd_sync``  clock gate and synchronizer wrappers
 ================================  =============================================
 
+Clock gating
+------------
+
+Registers that load together run on a gated clock instead of holding their
+value through a multiplexer. Each gate is a ``tsd_clock_gate`` (a latch-based
+ICG cell) whose test enable is ``scan_en``, so every gate is open in scan
+shift. The design has 117 gates: 69 in the level stages, the LLR unit and the
+output queue entries, 14 on enable registers, and one per macro.
+
+============================  =====  ===============================================
+Gates                         Count  Enable
+============================  =====  ===============================================
+Level stage capture, ages     40     ``in_valid`` and the stage's age decode
+LLR unit                      5      ``in_valid``, per-part busy
+Output queue entries          24     the entry's write select
+Enable registers              14     the register's load condition (below)
+Macro clocks                  34     the collar's chip-enable flop
+============================  =====  ===============================================
+
+Enable registers. Every group of eight or more register bits with one load
+enable is clocked through a gate whose enable is its load condition. The gate
+latches its enable while the clock is low, and the clock reaches the gate
+before it reaches the flops, so the enable must be a flop output or one gate
+after flops, never datapath logic or a port. Where the exact load condition
+is deeper, a register whose readers qualify it themselves loads on a wider
+condition built from flops (the ingress write data and the window control's
+read request and header). The following groups keep their hold multiplexer
+on the free clock:
+
+==================================  =====  ===================================================
+Register                            Bits   Reason
+==================================  =====  ===================================================
+``llr_data``, ``read_select``       216    ``llr_ready`` is in the load condition
+BIST address count                  8      ``bist_mode`` is in the load condition
+Prior ingress write and carry       404    load condition three or more gates deep, exact hold
+Skid buffer output registers        329    load condition six gates deep, exact hold
+Ingress ``first_half``              96     load condition six gates deep
+Configuration, counts               110    synchronous reset with a deep load condition
+==================================  =====  ===================================================
+
+Reset rule. A gated register that must take the synchronous reset while its
+load condition is low has the internal reset in its gate's enable, so the
+reset edge reaches it (the output queue's write pointer takes
+``write_valid | ~rst_n``). Any other register with a reset stays on the free
+clock.
+
+Macro clocks. Each wrapper clocks its macro through ``u_macro_gate``, whose
+enable is the collar's own chip-enable flop (after the BIST mux, before the
+``test_mode`` force). That flop holds the value that the macro samples at
+its next edge, so the gate passes exactly the edges at which the macro sees
+a high chip enable, in ``func`` and in ``bist``. An enable taken one flop
+earlier would pass the edge before the access and block the access itself.
+In ``shift`` the gate is open and the chip enable is forced low. Outside
+``shift`` no macro clock edge meets a low chip enable, and the enable check
+of the testbench counts such edges and fails on any. The saving is the kit
+model's clock-pin energy, which it charges on every edge whatever the chip
+enable. The macros' stated 3 mW and 2 mW stay in force every cycle for power
+and IR analysis.
+
 Level stage
 ~~~~~~~~~~~
 
@@ -203,6 +262,16 @@ histories latched when the vector entered. A stage holds a vector for two slots
 (16 cycles), so two vectors are in a stage at once, and any state that
 outlives eight cycles is double-buffered.
 
+Level 7 expands only the root, so it reads its parents from the head's
+constant root list, and its lanes carry only the valid bit, because a root
+parent scores 0 when valid and 65,535 when not. An odd level takes its
+layer's diagonal and row from the held payload, and an even level keeps a
+copy. The multiples 3x, 5x and 7x are held without the low bits that repeat x
+and 3x and the top bits that repeat the sign. The registered residual base
+holds 14 bits at levels 7 and 6, 17 at levels 5 and 4 and 18 below. These
+registers would otherwise equal another register or a constant from reset
+on (run R16 lists them).
+
 Each stage forms the odd multiples of its own row from the raw 12-bit R
 entries, so R travels raw. The payload shrinks as it goes: a stage drops its
 own receive real, and the even level of a layer drops that layer's R row. All
@@ -228,7 +297,9 @@ goes ahead beside the read.
 
 Every macro sits behind a wrapper with a collar. Its inputs come straight from
 flops, with the BIST mux in front of them, and its read data is registered at
-once. The BIST compare reads those read-data flops one cycle later. Neither
+once. Each macro keeps its own set of these input flops beside it, also where
+the macros that one access enables have equal inputs, so that its clock gate
+and its input hold depend on flops of its own leaf. The BIST compare reads those read-data flops one cycle later. Neither
 adds logic to a functional path. The one gate after a flop is on the chip
 enable, which ``test_mode`` forces off, because in scan shift the chip-enable
 flop is part of a chain. A read requested in cycle t appears at the
@@ -348,19 +419,22 @@ cells, taps and macros over the core, fillers and decaps aside). The plan
 estimated about 14,000 um2 of standard cells at K = 8; the routed design
 of run R05 holds 23,600 um2 of them (scan flops, the clock tree, about 10,000 hold
 buffers and repair buffers included) beside 21,830 um2 of macros (28 x 702.24
-and 6 x 361.15). At RTL freeze the routed design of run R06 held 45,456 um2 of
-cells, taps and macros, which sets the frozen outline:
+and 6 x 361.15). At the first RTL freeze the routed design of run R06 held
+45,456 um2 of cells, taps and macros, which set release 1.1's outline of
+321.57 x 214.38 um of core (die 71,272 um2). At RTL freeze 2 the placed design
+of run R19, in that outline, held 42,742 um2 of cells, taps and macros, which
+sets the outline of release 2.0:
 
 =================  ===========================  ==========
 Item               Size                         Area
 =================  ===========================  ==========
-Core               321.57 x 214.38 um           68,938 um2
-Die                325.89 x 218.70 um           71,272 um2
+Core               311.85 x 207.90 um           64,834 um2
+Die                316.17 x 212.22 um           67,098 um2
 Core margin        2.16 um on every side
 =================  ===========================  ==========
 
-The core is 794 rows of 0.27 um and a whole number of 0.054 um sites wide.
-The outline does not change after RTL freeze.
+The core is 770 rows of 0.27 um and 5,775 sites of 0.054 um. The tallest
+macro column reaches 203 um of it with its halo. The outline does not change after RTL freeze.
 
 The macros stand in eight columns of four (the R buffer's six in one column)
 in the west of the core, as four pairs. In each pair the west column is
@@ -391,9 +465,12 @@ sink slew of 60 ps, on M5 to M7, and its trunk nets get double width and
 spacing. The macro clock pins are taken off before the tree and hung on the
 register tree about 60 ps ahead of their collar flops, so the macros' 50 ps
 input hold is met by the clock offset and not by delay buffers. Each macro
-clock has two buffers of its own: a tap beside the driver of an early tree
-net, so the tree sees one input pin, and a driver beside the macro for its
-25 fF pin. The read path (218 ps clock-to-output plus the 10% derate) has
+clock has a tap buffer beside the driver of an early tree net, so the tree
+sees one input pin, then the macro's clock gate beside the macro, and a
+drive buffer after the gate for the 25 fF pin, so the gate drives only one
+buffer input. The flow takes the gates' clock pins off before the tree and
+hangs them, and the offset is measured at the macro's pin, so the gate's
+delay is inside it. The read path (218 ps clock-to-output plus the 10% derate) has
 room for that offset.
 
 Every flop is a scan flop. The 24 chains are stitched by place after global
