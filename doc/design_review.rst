@@ -160,3 +160,61 @@ Second review
      - ``pri_tag`` carries the pass number of the header whose LLRs produced
        the priors. Ingress filling pass p+1 accepts pass p.
      - every multi-pass run (the model writes tags from the producing header)
+
+Release 2.0 change review
+-------------------------
+
+The changes of release 2.0 (macro clock gates, gated enable registers,
+removal of redundant registers, the new outline and placement by the data
+flow) were reviewed in the same way by one reader who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-14
+     - A macro gate enabled by the flop one stage before the collar's
+       chip-enable flop passes the edge before the access and blocks the
+       access itself. A single read returns the previous word, every LLR is
+       wrong, and in BIST the last access of every March element is dropped,
+       so all 34 fail bits set on a good die.
+     - high
+     - The gate's enable is the collar's own chip-enable flop
+       (``macro_ce``, after the BIST mux, before the ``test_mode`` force),
+       the value that the macro samples at its next edge.
+     - ``workload``, ``bist_pass`` and ``bist_fail`` on the RTL (all ten
+       runs pass), and the enable check's count of macro clock edges that
+       meet a low chip enable: 90,240 edges in ``workload``, none low. The
+       gate-level runs of the bench on both netlists are sign-off's
+       ``gatesim`` (run R20).
+   * - DR-15
+     - Removing redundant registers merges the collar input flops of the
+       macros that one access enables together. A macro's gate then takes
+       its enable from a flop some 50 um away on another leaf, and the
+       macro clock offset can fall to zero against that leaf's skew, so the
+       macros' 50 ps input hold needs buffers.
+     - medium
+     - Every collar keeps its input flops, one set per macro, as copies
+       placed on purpose, with the reset copies and the port registers. The
+       removal takes only the other census entries.
+     - ``make register-census`` (run R16): 1,874 collar input bits and 3
+       reset copies marked kept, and on the frozen RTL nothing else to
+       remove. The macro clock offset check and the hold buffers by class on
+       the new layout (run R20).
+   * - DR-16
+     - A mutant that holds a macro gate's enable (or its test enable) at 1
+       behaves as release 1.1 at the ports, so no run of the locked bench
+       can catch it.
+     - medium
+     - Outside ``shift`` no macro clock edge may meet a low chip enable. The
+       enable check counts such edges and fails on any. Sign-off's mutant
+       rules set aside a change that only moves an idle RAM's pins; the
+       check covers it in the project's own RTL builds.
+     - ``make enable-check-gate-bad``: macro 2's gate held open is caught by
+       ``workload`` (73,522 edges at a low chip enable), in CI's bench
+       group.
