@@ -1,7 +1,7 @@
 Tallapoosa-SD integration
 =========================
 
-Tallapoosa-SD is a hard block of 325.89 x 218.70 um that holds its own SRAM
+Tallapoosa-SD is a hard block of 316.17 x 212.22 um that holds its own SRAM
 macros, clock tree and power grid. The uplink baseband SoC places it eight
 times. Each instance takes the QR stream on its west edge, exchanges priors and
 LLRs with the LDPC decoder on its east edge, and takes its clock and reset on
@@ -65,18 +65,19 @@ Placing the block
 Outline
 ~~~~~~~
 
-The outline was frozen in run R07.
+The outline of release 2.0 was set at RTL freeze 2 (run R19). Release 1.1,
+the signed-off release, has a die of 325.89 x 218.70 um (71,272 um2).
 
 =================  ===========================  ==========
 Item               Size                         Area
 =================  ===========================  ==========
-Die                325.89 x 218.70 um           71,272 um2
-Core               321.57 x 214.38 um           68,938 um2
+Die                316.17 x 212.22 um           67,098 um2
+Core               311.85 x 207.90 um           64,834 um2
 Core margin        2.16 um on every side
 =================  ===========================  ==========
 
-The die is 810 rows of 0.27 um high and 6,035 sites of 0.054 um wide. Inside,
-the core holds 794 rows.
+The die is 786 rows of 0.27 um high and 5,855 sites of 0.054 um wide. Inside,
+the core holds 770 rows.
 
 Orientation
 ~~~~~~~~~~~

@@ -36,6 +36,11 @@ R12    ``95c97fa``, K = 8       release, PASS       +9.9 s      0.0        +7.7 
 R13    ``95c97fa``, K = 8       ECO, scratch        +10.0 r     0.0        +12.0 r    (n/a)     0    122,913      22,714
 R14    ``95c97fa``, K = 8       bench, power        (R11)       (R11)      (R11)      (R11)     (R11) 122,913      22,500
 R15    ``95c97fa``, K = 8       release, PASS       +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
+R16    ``95c97fa``, K = 8       reports             (R15)       (R15)      (R15)      (R15)     (R15) 122,913      22,500
+R17    ``95c97fa``, K = 8       ECO, scratch        +10.0 r     0.0        +10.1 r    (n/a)     0    122,913      22,502
+R18    ``95c97fa``, K = 8       global route        +1.8 r      0.0        (n/a)      49        (n/a) 122,913      (n/a)
+R18    ``67afb5a``, K = 8       global route        +7.3 r      0.0        (n/a)      8         (n/a) 117,336      (n/a)
+R19    ``67afb5a``, K = 8       clock tree          -1.6 e      (n/a)      (n/a)      (n/a)     (n/a) 117,336      (n/a)
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -54,6 +59,12 @@ the scratch layout's routed DEF. R14 ran the bench, the gate-level runs and
 power with the three-window workload on R11's layout, so its layout figures
 are R11's. R15 is the release run of release 1.1, on a newly set-up
 machine from a fresh clone; its layout figures equal R11's and R12's.
+R16 made reports on R15's sign-off output and RTL and built no layout. R17
+repaired planted misses on a scratch copy of R15's routed design. R18's rows
+are the placer alone, without the placement guide, at global route: on
+release 1.1's RTL and outline, and on the RTL of the second freeze in its
+outline (slack at global route on the routes' wires, marked r). R19 placed the
+frozen RTL of release 2.0 in release 1.1's outline, up to the tree's repair.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
 --record`` wrote it in run R11, and R14 wrote its bench and power figures
@@ -82,3 +93,11 @@ Records
   back-to-back windows, its gate-level runs and power
 - ``r15_release.rst``: the release run of release 1.1 from a clean checkout
   on a newly set-up machine
+- ``r16_reports.rst``: the reports behind release 2.0 on release 1.1: workload
+  power by class, each macro's enabled cycles, and the censuses of enable
+  registers and of registers equal to another or constant
+- ``r17_eco_hold.rst``: the ECO stage's hold repair kept to the ends that
+  miss, on R13's planted case
+- ``r18_place_guide.rst``: placement guided by the data flow against the
+  placer alone, in both outlines
+- ``r19_freeze2.rst``: RTL freeze 2 and its outline
