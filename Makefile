@@ -27,6 +27,8 @@ help:
 	@echo "make lint               lint of the RTL at K = 8, 16 and 24"
 	@echo "make bench              the bench's ten runs in Verilator"
 	@echo "make kother             the bench at K = 16 and K = 24 against their cases"
+	@echo "make close-children     the bench on the case whose children lie close in score"
+	@echo "make close-children-bad the same case on a child sorter that names one child wrong, which must fail"
 	@echo "make enable-check-bad   the bench on a vector buffer with an extra read enable, which must fail"
 	@echo "make enable-check-gate-bad  the bench with one macro clock gate held open, which must fail"
 	@echo "make reset-gate-bad     four-state and reset runs on a write pointer whose gate enable lacks the reset, which must fail"
@@ -256,6 +258,43 @@ reset-gate-bad: xcheck-reset-gate-bad
 	if [ -n "$$missed" ]; then echo "reset-gate-bad: FAIL, the fault was not caught by$$missed"; exit 1; fi
 	@echo "reset-gate-bad: PASS, the four-state run and both reset runs caught the write pointer that the reset missed"
 
+# The close_children case on the bench's K = 8 build, in a folder that holds it as short_single, which is the case
+# that the single run reads
+CLOSE_FILES = count qr out pri
+
+.PHONY: close-children close-children-bad
+close-children:
+	@mkdir -p $(BENCH_DIR)/close_children
+	@echo "close-children: building the bench at K=8"
+	@$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/k8 -o sim > $(BENCH_DIR)/k8.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k8.build.log; exit 1; }
+	@for kind in $(CLOSE_FILES); do ln -sfn $(CURDIR)/tests/cases/close_children.$$kind $(BENCH_DIR)/close_children/short_single.$$kind; done
+	@cd $(BENCH_DIR) && k8/sim +verilator+quiet +test=single +cases=close_children > close_children.log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" close_children.log | tail -1); \
+	  grep -m 3 "FAIL" close_children.log; \
+	  grep "totals:" close_children.log; \
+	  echo "close-children: $${result:-no verdict}, log in $(BENCH_DIR)/close_children.log"; \
+	  [ "$$result" = "BENCH PASS" ]
+
+# The same case on a copy whose level 5 child sorter names the wrong child in place 6 of lane 0, which must fail
+CLOSE_BAD_DIR = $(BENCH_DIR)/close_children_bad
+
+close-children-bad:
+	@rm -rf $(CLOSE_BAD_DIR) && mkdir -p $(CLOSE_BAD_DIR)/close_children
+	@cp -r rtl tb tests $(CLOSE_BAD_DIR)/
+	@cd $(CLOSE_BAD_DIR) && patch -s -p1 < $(CURDIR)/tests/faults/child_sorter_place.patch
+	@echo "close-children-bad: building the patched copy in $(CLOSE_BAD_DIR)"
+	@cd $(CLOSE_BAD_DIR) && $(VERILATOR_BENCH) $(QUICK_BUILD) -Mdir obj -o sim > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	@for kind in $(CLOSE_FILES); do ln -s ../tests/cases/close_children.$$kind $(CLOSE_BAD_DIR)/close_children/short_single.$$kind; done
+	@cd $(CLOSE_BAD_DIR) && obj/sim +verilator+quiet +test=single +cases=close_children > close_children.log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" close_children.log | tail -1); \
+	  grep -m 3 "FAIL" close_children.log; \
+	  grep "totals:" close_children.log; \
+	  if [ "$$result" = "BENCH FAIL" ] && grep -Eq "FAIL short_single beat [0-9]+: expected" close_children.log; then \
+	    echo "close-children-bad: PASS, the case failed the wrong child name on its LLR beats"; \
+	  else \
+	    echo "close-children-bad: FAIL, the run ended in $${result:-no verdict} without a wrong LLR beat"; exit 1; \
+	  fi
+
 # Enable registers of the RTL, by load enable
 .PHONY: enable-census
 enable-census:
@@ -291,7 +330,7 @@ early-placed:
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full
 	$(MAKE) --no-print-directory -j $(words $(READBACK_FLAT)) $(READBACK_FLAT)
-	$(MAKE) --no-print-directory xcheck check-layout check-clock routed-gate equivalence scan-shift handoff-check
+	$(MAKE) --no-print-directory xcheck check-layout check-clock routed-gate equivalence scan-shift handoff-check close-children
 
 tools-check:
 	@$(PYTHON) tools/check_tools.py
@@ -400,14 +439,17 @@ echo "$(3): all ended after $$(( $$(date +%s) - start )) s"; \
 [ -z "$$failed" ] || { echo "$(3): FAIL in$$failed"; exit 1; }
 endef
 
-# Everything that CI runs, in three groups side by side
+# Everything that CI runs, in four groups side by side
 # The layout keeps the pinned thread count of every recorded run, so that it repeats exactly. Sign-off's early run
-# goes beside the clock tree and routing on threads of its own, taken from the function group.
+# goes beside the clock tree and routing on threads of its own. The planted faults build patched copies of the bench,
+# so they form a group of their own beside the bench checks.
 CI_DIR = build/ci
-FUNCTION_CORES = 3
+FUNCTION_CORES = 2
 BENCH_CORES = 2
+FAULT_CORES = 2
 EARLY_CORES = 2
-CI_GROUPS = function:signoff-function:$(FUNCTION_CORES) bench:ci-bench:$(BENCH_CORES) layout:ci-layout:$(NUM_CORES)
+CI_GROUPS = function:signoff-function:$(FUNCTION_CORES) bench:ci-bench:$(BENCH_CORES) faults:ci-faults:$(FAULT_CORES) \
+  layout:ci-layout:$(NUM_CORES)
 
 # Layout group: the placement, then the early run beside the rest of the layout
 CI_LAYOUT_LANES = early:ci-early:$(EARLY_CORES) layout:ci-final:$(NUM_CORES)
@@ -418,8 +460,10 @@ SCAN_CORES = $(shell echo $$(( $(NUM_CORES) > 3 ? $(NUM_CORES) / 2 : 1 )))
 EQUIVALENCE_CORES = $(shell echo $$(( $(NUM_CORES) - $(SCAN_CORES) > 1 ? $(NUM_CORES) - $(SCAN_CORES) - 1 : 1 )))
 CI_FINAL_LANES = scan:scan-shift:$(SCAN_CORES) equivalence:equivalence:$(EQUIVALENCE_CORES) checks:ci-final-checks:1
 
-.PHONY: ci-bench ci-layout ci-early ci-final ci-final-checks
-ci-bench: lint model kother xcheck enable-check-bad enable-check-gate-bad reset-gate-bad
+.PHONY: ci-bench ci-faults ci-layout ci-early ci-final ci-final-checks
+ci-bench: lint model kother xcheck
+
+ci-faults: enable-check-bad enable-check-gate-bad reset-gate-bad
 
 ci-layout: place
 	@mkdir -p $(CI_DIR)/layout

@@ -288,6 +288,28 @@ def k_case(case):
     case.window(8, 160)
 
 
+# The diagonal of layer 2 is only 20, so this y puts all eight children of one
+# parent on the level 5 list, and a wrong child name in the last places of a
+# level 5 sort changes its LLRs. With diagonals of 300 to 600, as in the other
+# cases, 1,500 random vectors showed no such change.
+CLOSE_R = [472, 541, 20, 579, 54, -160, -151, 148, 119, -149, 82, -137, -114, -181, -33, -17]
+CLOSE_Y = [-3006, 4792, -3043, -4021, -286, -109, 90, 1347]
+
+
+def close_children(case):
+    case.config(3, 64, 4, 0, 127, 1)
+
+    # repeat one R in every group, with the close vector fourth in each
+    for index in range(64):
+        if index % 8 == 0:
+            if index == 0:
+                case.start(CLOSE_R)
+            else:
+                case.first(CLOSE_R)
+            case.second(CLOSE_R)
+        case.vector(CLOSE_Y if index % 8 == 3 else case.received(CLOSE_R, 200))
+
+
 # name, seed, builder, K (None for the command line's)
 CASES = (
     ("workload", 101, workload, None),
@@ -299,6 +321,7 @@ CASES = (
     ("reset_post", 107, reset_post, None),
     ("k16", 108, k_case, 16),
     ("k24", 108, k_case, 24),
+    ("close_children", 109, close_children, None),
 )
 
 STALE_PRIORS = 40
