@@ -41,6 +41,7 @@ R17    ``95c97fa``, K = 8       ECO, scratch        +10.0 r     0.0        +10.1
 R18    ``95c97fa``, K = 8       global route        +1.8 r      0.0        (n/a)      49        (n/a) 122,913      (n/a)
 R18    ``67afb5a``, K = 8       global route        +7.3 r      0.0        (n/a)      8         (n/a) 117,336      (n/a)
 R19    ``67afb5a``, K = 8       clock tree          -1.6 e      (n/a)      (n/a)      (n/a)     (n/a) 117,336      (n/a)
+R20    ``67afb5a``, K = 8       GDS, sign-off       +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -65,10 +66,15 @@ are the placer alone, without the placement guide, at global route: on
 release 1.1's RTL and outline, and on the RTL of the second freeze in its
 outline (slack at global route on the routes' wires, marked r). R19 placed the
 frozen RTL of release 2.0 in release 1.1's outline, up to the tree's repair.
+R20 is the first full pass in the outline of RTL freeze 2; its sign-off run
+failed only the die-area goal under a pending row that named no item, and
+the record, and ``signoff.csv`` was written again from it.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
 --record`` wrote it in run R11, and R14 wrote its bench and power figures
-again with ``--only bench,gatesim,power --record``. Sign-off's record check
+again with ``--only bench,gatesim,power --record``. R20 wrote its size, area,
+power and timed-endpoint figures with ``--only
+size,placement,power,constrained --record``. Sign-off's record check
 holds later runs' main figures within 2% of it.
 
 Records
@@ -101,3 +107,5 @@ Records
 - ``r18_place_guide.rst``: placement guided by the data flow against the
   placer alone, in both outlines
 - ``r19_freeze2.rst``: RTL freeze 2 and its outline
+- ``r20_first_pass.rst``: the first full pass at the outline of RTL freeze
+  2, with the before-and-after table against release 1.1
