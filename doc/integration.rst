@@ -160,15 +160,20 @@ R11 the VSS straps are centred at x = 6.16 + 21.6k um and the VDD straps at
 x = 9.36 + 21.6k um, for k from 0 to 14, so each rail has a pitch of 21.6 um. In
 MY these become 17.33 + 21.6k um for VSS and 14.13 + 21.6k um for VDD.
 
-The block's static IR drop in run R11 is 1.53% on VDD and 1.88% on VSS. That
+The static IR drop of release 1.1 in run R11 is 1.53% on VDD and 1.88% on VSS. That
 figure takes every M9 strap of both rails as an ideal source, so it holds only
 if your grid connects to all 15 straps of each rail. The specification's limit is
 3% per rail in total. Your grid's drop from the supply to the straps adds to the
 block's, which leaves 1.47% of the supply for the top on VDD and 1.12% on VSS.
 
-The block takes 296.5 mW in the workload run at the typical corner (run R11).
-Sign-off gives 228.5 mW of it to the macros, from their Liberty views and the
-stated power (section What rests on estimates).
+The block of release 1.1 takes 297.3 mW in the workload run at the typical
+corner (run R15), 228.5 mW of it in the macros. The first layout of release
+2.0 (run R20, not signed off) takes 170.1 mW: 104.9 mW in the macros, of
+which 96.0 mW is their stated power and 4.5 mW the clock-pin energy of the
+kit's model, now that each macro is clocked only in the cycles that enable
+it, and 65.2 mW in the standard cells. Its static IR drop is 1.73% on VDD
+and 1.78% on VSS under the same ideal sources. The macro figures are
+estimates (section What rests on estimates).
 
 Clock
 -----
@@ -434,8 +439,11 @@ What rests on estimates
 - The SRAMs' power is their stated figure, 3 mW for each ``fakeram_256x64``
   and 2 mW for each ``fakeram7_128x64``, active every cycle (96 mW for all
   34), beside what their Liberty views give. Sign-off counts 228.5 mW for the
-  macros in the block's 296.5 mW (run R11), and the same figures feed the IR
-  analysis.
+  macros in release 1.1's 297.3 mW (run R15) and 104.9 mW in release 2.0's
+  first layout at 170.1 mW (run R20), and the same figures feed the IR
+  analysis. The kit's model charges its clock-pin energy on every clock
+  edge whatever the chip enable, so the gated macro clocks of release 2.0
+  save it only in that model.
 - The kit has no LVS deck and no antenna rules. The sign-off LVS traced the
   GDS's metal and vias to the cells' pins and extracted no device, and both DRC
   and LVS take the SRAMs as black boxes at their LEF pins. The GDS holds the two
