@@ -68,13 +68,11 @@ outline (slack at global route on the routes' wires, marked r). R19 placed the
 frozen RTL of release 2.0 in release 1.1's outline, up to the tree's repair.
 R20 is the first full pass in the outline of RTL freeze 2; its sign-off run
 failed only the die-area goal under a pending row that named no item, and
-the record, and ``signoff.csv`` was written again from it.
+the record, whose figures are still release 1.1's.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
 --record`` wrote it in run R11, and R14 wrote its bench and power figures
-again with ``--only bench,gatesim,power --record``. R20 wrote its size, area,
-power and timed-endpoint figures with ``--only
-size,placement,power,constrained --record``. Sign-off's record check
+again with ``--only bench,gatesim,power --record``. Sign-off's record check
 holds later runs' main figures within 2% of it.
 
 Records

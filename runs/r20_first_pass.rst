@@ -66,14 +66,15 @@ mutants, coverage and the rebuilt views. The two failures have these causes:
 - ``goals``: the die-area goal fails as expected, but the pending row named
   ``tallapoosa_sd:goals:die_area_um2``, and the failing item is
   ``die_area_um2/min``. The row now names that item.
-- ``record``: ``runs/signoff.csv`` held release 1.1's figures (die, core and
-  cell area, power, synthesized cells, timed endpoints). It was written
-  again from this layout with ``signoff run --only
-  size,placement,power,constrained --record``.
+- ``record``: ``runs/signoff.csv`` holds release 1.1's figures (die, core and
+  cell area, power, synthesized cells, timed endpoints). A run of ``signoff
+  run --only size,placement,power,constrained --record`` to write it again
+  from this layout passed size, placement and power but was stopped after
+  50 minutes, before its constrained check ended, so the file is unchanged.
 
-A whole sign-off run after these two changes was not made in this run, so
-the verdict SIGNOFF OPEN with the die-area goal as the only pending row is
-expected but not shown.
+A whole sign-off run after the pending row's change was not made, and the
+record is still release 1.1's, so the verdict SIGNOFF OPEN with the
+die-area goal as the only pending row is not shown yet.
 
 Before and after
 ----------------
