@@ -42,6 +42,7 @@ R18    ``95c97fa``, K = 8       global route        +1.8 r      0.0        (n/a)
 R18    ``67afb5a``, K = 8       global route        +7.3 r      0.0        (n/a)      8         (n/a) 117,336      (n/a)
 R19    ``67afb5a``, K = 8       clock tree          -1.6 e      (n/a)      (n/a)      (n/a)     (n/a) 117,336      (n/a)
 R20    ``67afb5a``, K = 8       GDS, sign-off       +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
+R21    ``67afb5a``, K = 8       GDS, SIGNOFF OPEN   +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -68,11 +69,16 @@ outline (slack at global route on the routes' wires, marked r). R19 placed the
 frozen RTL of release 2.0 in release 1.1's outline, up to the tree's repair.
 R20 is the first full pass in the outline of RTL freeze 2; its sign-off run
 failed only the die-area goal under a pending row that named no item, and
-the record, whose figures are still release 1.1's.
+the record, whose figures are still release 1.1's. R21 is ``make signoff``
+in a fresh clone after the record was written again from R20's layout. It
+repeated R20's layout exactly and gave SIGNOFF OPEN with only the die-area
+goal open.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
 --record`` wrote it in run R11, and R14 wrote its bench and power figures
-again with ``--only bench,gatesim,power --record``. Sign-off's record check
+again with ``--only bench,gatesim,power --record``. A whole run with
+``--record`` on R20's layout wrote it for release 2.0's outline before R21.
+Sign-off's record check
 holds later runs' main figures within 2% of it.
 
 Records
@@ -107,3 +113,5 @@ Records
 - ``r19_freeze2.rst``: RTL freeze 2 and its outline
 - ``r20_first_pass.rst``: the first full pass at the outline of RTL freeze
   2, with the before-and-after table against release 1.1
+- ``r21_clean_signoff.rst``: ``make signoff`` from a fresh clone at the
+  outline of RTL freeze 2, after the record was written again

@@ -168,3 +168,7 @@ sign-off run). A whole sign-off run after the fixes of the pending row and
 the record was not made. The other ECO stage figures are those of a layout
 that needed no repair (the stage found hold at +8.1 ps and repaired
 nothing). The CI time of the new groups was not measured in this run.
+
+Run R21 later wrote the record again from this layout and ran ``make
+signoff`` from a fresh clone, which gave SIGNOFF OPEN with only the
+die-area goal open.
