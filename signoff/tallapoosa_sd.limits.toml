@@ -69,8 +69,8 @@ max = 8.0
 figure = "bench_bist_cycles"
 max = 20000
 
-# outline fixed at RTL freeze: die 325.89 x 218.70 um, 66% utilization at 3:2
+# outline fixed at RTL freeze 2: die 316.17 x 212.22 um, 66% utilization at 3:2
 [[goal]]
 figure = "die_area_um2"
-min = 71271
-max = 71273
+min = 67096.6
+max = 67098.6
