@@ -50,7 +50,7 @@ help:
 	@echo "make handoff-check      read-back of views/ in a top of two copies: pin edges, models against flat timing in every mode"
 	@echo "make handoff-check-bad  the same on broken models and a LEF with one moved pin, and the bound check on the bist model, which must fail"
 	@echo "make ci                 everything that CI runs"
-	@echo "make ci-layout          CI's layout group alone: give NUM_CORES=8, and it takes EARLY_CORES=2 more"
+	@echo "make ci-layout          CI's layout group alone: give NUM_CORES=8, and it takes EARLY_CORES=4 more"
 
 # Flow
 include tools/flow.mk
@@ -443,11 +443,13 @@ endef
 # The layout keeps the pinned thread count of every recorded run, so that it repeats exactly. Sign-off's early run
 # goes beside the clock tree and routing on threads of its own. The planted faults build patched copies of the bench,
 # so they form a group of their own beside the bench checks.
+# The early run times nine mode and corner pairs and then audits three modes, each in a one-thread session of two to
+# five minutes. Four threads finish it in about 16 minutes, inside the layout lane beside it; two took 28 and set CI.
 CI_DIR = build/ci
 FUNCTION_CORES = 2
 BENCH_CORES = 2
 FAULT_CORES = 2
-EARLY_CORES = 2
+EARLY_CORES = 4
 CI_GROUPS = function:signoff-function:$(FUNCTION_CORES) bench:ci-bench:$(BENCH_CORES) faults:ci-faults:$(FAULT_CORES) \
   layout:ci-layout:$(NUM_CORES)
 
