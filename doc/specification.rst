@@ -345,6 +345,17 @@ model and are estimates.
 Pipeline and sizes
 ------------------
 
+Size
+~~~~
+
+The block is built at K = 8, the smallest legal value. At that value the
+first synthesis gave 122,913 cells (release 1.1), and RTL freeze 2 gives
+117,336 synthesized cells with 30,957 flops (run R19). The planned size of
+the block is therefore about 117,000 synthesized cells. The requirements'
+figure of about 85,000 cells is an estimate that no legal K reaches, since
+K = 16 and K = 24 only add lanes and comparators. The locked ceiling of
+170,000 cells stands.
+
 Score and metric widths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
