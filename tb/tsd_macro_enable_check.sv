@@ -10,6 +10,7 @@ module tsd_macro_enable_check (
   localparam int RMATRIX_BASE = 16;
   localparam int PRIOR_BASE = 22;
   localparam int FAILURES_SHOWN = 20;
+  localparam int RESET_STAGES = 3;
 
   typedef enum int {VECTOR, RMATRIX, PRIOR} buffer_t;
 
@@ -43,6 +44,7 @@ module tsd_macro_enable_check (
   longint   writes [MACROS];
   bit       require_every;
   int       violations;
+  int       reset_edges;
 
   // macro clock edges by BIST index
   bit       edges_armed [3];
@@ -142,6 +144,7 @@ module tsd_macro_enable_check (
   initial begin
     violations = 0;
     require_every = 1'b0;
+    reset_edges = 0;
     for (int index = 0; index < MACROS; index++) begin
       reads[index] = 0;
       writes[index] = 0;
@@ -287,6 +290,11 @@ module tsd_macro_enable_check (
     end
   endfunction
 
+  // Count the rising edges since rst_n went low
+  always @(posedge clk) begin
+    reset_edges <= tallapoosa_sd_tb.dut.rst_n === 1'b0 ? reset_edges + 1 : 0;
+  end
+
   // Compare each macro's pins with the access of the cycle before
   always @(negedge clk) begin
     logic       ce;
@@ -335,7 +343,9 @@ module tsd_macro_enable_check (
         checked[i] = checked[i] + 1;
         active[i] = active[i] + longint'(access[i]);
       end
-      if (now[i].rst_n === 1'b0) begin
+      // Arm only once rst_n has been low on the three edges of the synchronizer and the region copy. Before
+      // that the copy's 0 is the start value of a two-state simulator, which a four-state one shows as X.
+      if (now[i].rst_n === 1'b0 && reset_edges >= RESET_STAGES) begin
         armed[i] = 1'b1;
       end
       last[i] = now[i];
