@@ -168,10 +168,18 @@ any other tag, or no target                   discarded
 
 A discarded beat is taken (``pri_ready`` high) and has no other effect. A
 prior for vector v of pass p+1 is taken only after pass p has read vector v,
-and pass p+1 issues vector v only after its prior is written. Until then
-``pri_ready`` is low. A pass read and a prior write that meet on one prior
-macro in one cycle are ordered read first. The write is done a cycle later,
-and the read sees the old prior.
+and pass p+1 issues vector v only after its prior is written. Until then the
+beat waits in the port's skid buffer, which holds two beats. ``pri_ready``
+stays high while one beat waits and falls once a second beat is held behind
+it. A pass read and a prior write that meet on one prior macro in one cycle
+are ordered read first. The write is done a cycle later, and the read sees
+the old prior.
+
+The port takes at most two beats in any three cycles, because a beat waits
+while the write pipeline holds two priors. That is more than the one prior
+in eight cycles that the passes use. In a longer run of beats sent back to
+back, ``pri_ready`` falls for one cycle at a time (the bench's
+``backpressure`` run shows it).
 
 Window numbers count modulo 4, so a tag repeats four windows later. A prior
 that the decoder returns more than three windows late can therefore match a
