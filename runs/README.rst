@@ -43,6 +43,7 @@ R18    ``67afb5a``, K = 8       global route        +7.3 r      0.0        (n/a)
 R19    ``67afb5a``, K = 8       clock tree          -1.6 e      (n/a)      (n/a)      (n/a)     (n/a) 117,336      (n/a)
 R20    ``67afb5a``, K = 8       GDS, sign-off       +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
 R21    ``67afb5a``, K = 8       GDS, SIGNOFF OPEN   +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
+R22    ``67afb5a``, K = 8       CI, early run       (R20)       (R20)      (R20)      (R20)     (R20) 117,336      (R20)
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -115,3 +116,5 @@ Records
   2, with the before-and-after table against release 1.1
 - ``r21_clean_signoff.rst``: ``make signoff`` from a fresh clone at the
   outline of RTL freeze 2, after the record was written again
+- ``r22_ci_early_run.rst``: why sign-off's early run set CI's time, its
+  fix by threads, and CI measured in a fresh clone
