@@ -104,7 +104,8 @@ Pins
 Every pin sits on the die edge. The pins on the north and south edges are on M5
 (the scan pins on M7) and those on the west and east edges on M4. Each pin is a
 rectangle of 24 x 84 nm (32 x 70 nm for the scan pins), reaching 84 nm (70 nm)
-into the die. The positions below are the pin centres in run R11's final DEF,
+into the die. The positions below are the pin centres in the committed LEF of
+release 2.0 (the layout of runs R20 and R23),
 measured from the die's south-west corner, along x on the north and south edges
 and along y on the west and east edges. Every bus runs from bit 0 at the lower
 position.
@@ -112,20 +113,20 @@ position.
 ======  =====  ==============================================  ======================
 Edge    Layer  Ports, from the lower position                  Position (um)
 ======  =====  ==============================================  ======================
-north   M5     ``clk``                                         195.52
-north   M5     ``rst_n``                                       200.41
-west    M4     ``qr_ready``, ``qr_valid``                      19.69, 21.85
-west    M4     ``qr_data[0]`` to ``qr_data[127]``              24.06 to 209.96
-east    M4     ``llr_ready``, ``llr_valid``, ``llr_last``,     8.75 to 12.01
+north   M5     ``clk``                                         189.71
+north   M5     ``rst_n``                                       194.46
+west    M4     ``qr_ready``, ``qr_valid``                      19.12, 21.23
+west    M4     ``qr_data[0]`` to ``qr_data[127]``              23.34 to 203.72
+east    M4     ``llr_ready``, ``llr_valid``, ``llr_last``,     8.51 to 11.68
                ``llr_echo``
-east    M4     ``llr_data[0]`` to ``llr_data[191]``            13.12 to 107.15
-east    M4     ``pri_ready``, ``pri_valid``, ``pri_first``     113.72 to 115.93
-east    M4     ``pri_tag[0]`` to ``pri_tag[7]``                116.99 to 121.36
-east    M4     ``pri_data[0]`` to ``pri_data[191]``            122.46 to 214.33
-south   M5     ``test_mode``, ``scan_en``, ``bist_mode``,      13.02 to 23.48
+east    M4     ``llr_data[0]`` to ``llr_data[191]``            12.73 to 103.98
+east    M4     ``pri_ready``, ``pri_valid``, ``pri_first``     110.36 to 112.48
+east    M4     ``pri_tag[0]`` to ``pri_tag[7]``                113.53 to 117.80
+east    M4     ``pri_data[0]`` to ``pri_data[191]``            118.86 to 208.00
+south   M5     ``test_mode``, ``scan_en``, ``bist_mode``,      12.64 to 22.76
                ``bist_start``, ``bist_done``
-south   M5     ``bist_fail[0]`` to ``bist_fail[33]``           26.08 to 202.04
-south   M7     ``scan_in[i]``, ``scan_out[i]`` in pairs,       9.81 to 319.38
+south   M5     ``bist_fail[0]`` to ``bist_fail[33]``           25.31 to 196.04
+south   M7     ``scan_in[i]``, ``scan_out[i]`` in pairs,       9.49 to 309.84
                ``i`` from 0 to 23
 ======  =====  ==============================================  ======================
 
@@ -155,10 +156,11 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 15 for each rail, each 1.6 um wide
-and running north to south over the core height (2.15 to 216.55 um). In run
-R11 the VSS straps are centred at x = 6.16 + 21.6k um and the VDD straps at
-x = 9.36 + 21.6k um, for k from 0 to 14, so each rail has a pitch of 21.6 um. In
-MY these become 17.33 + 21.6k um for VSS and 14.13 + 21.6k um for VDD.
+and running north to south over the core height (2.15 to 210.07 um). In
+release 2.0 the VSS straps are centred at x = 6.16 + 21.6k um and the VDD
+straps at x = 9.36 + 21.6k um, for k from 0 to 14, so each rail has a pitch
+of 21.6 um. In MY these become 7.61 + 21.6k um for VSS and 4.41 + 21.6k um
+for VDD.
 
 The static IR drop of release 1.1 in run R11 is 1.53% on VDD and 1.88% on VSS. That
 figure takes every M9 strap of both rails as an ideal source, so it holds only
