@@ -16,6 +16,8 @@ help:
 	@echo "make check-layout       the same check on the final DEF, with SLVT share, supplies and routed nets"
 	@echo "make check-clock        skew, insertion delay and macro clock offset of the final DEF"
 	@echo "make check-clock-bad    the same on the placed DEF, which has no tree and must fail"
+	@echo "make slvt-classes       SLVT cells of the final DEF by origin: synthesis, tree, hold and other repair"
+	@echo "make clock-extremes     register clock arrivals of the final DEF at both corners, with the paths of the extremes"
 	@echo "make routed-gate        routed slack of every mode, constraint gaps and router DRC"
 	@echo "make routed-gate-bad    the same on a report with one hold miss, which must fail"
 	@echo "make units              picture and table of where each unit's cells sit in the final DEF"
@@ -359,6 +361,21 @@ check-clock-bad:
 	else \
 	  echo "check-clock-bad: FAIL, the check did not refuse the design without a tree"; exit 1; \
 	fi
+
+# Reports on the final layout: SLVT cells by origin, and the spread of the register clock arrivals
+.PHONY: slvt-classes clock-extremes
+slvt-classes:
+	@TSD_DEF=$(FINAL_DEF) TSD_NETLIST=$(RESULTS)/synth.v TSD_PLACED=$$([ -f $(PLACED_DEF) ] && echo $(PLACED_DEF)) \
+	  openroad -no_init -exit scripts/slvt_classes.tcl > $(RESULTS)/slvt_classes.txt 2>&1; status=$$?; \
+	grep -E "^(slvt_classes:|  )" $(RESULTS)/slvt_classes.txt; exit $$status
+
+clock-extremes:
+	@for corner in slow fast; do \
+	  TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_CORNER=$$corner openroad -no_init -exit scripts/clock_extremes.tcl \
+	    > $(RESULTS)/clock_extremes_$$corner.txt 2>&1; status=$$?; \
+	  grep -E "^(clock_extremes:|  )" $(RESULTS)/clock_extremes_$$corner.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 routed-gate:
 	$(PYTHON) scripts/routed_gate.py $(ROUTED_TIMING) $(DRC_REPORTS) \
