@@ -10,16 +10,26 @@ M9 straps. This guide gives what you need to place, power, clock, reset, time
 and test one instance. The ports and their protocols are given in the interface
 description (Tallapoosa-SD interface), and the function in the specification.
 
-The figures come from the signed-off layout of run R11, whose scan chains
-follow the clock leaves, unless a figure names another run.
+The figures come from the layout of release 2.0 in run R20 (RTL freeze 2 at
+commit ``67afb5a``), unless a figure names another run. The release run R23
+rebuilt that layout exactly from a fresh clone of commit ``0ad8f0b`` and
+gave SIGNOFF PASS, in ``make signoff`` and as a release run, with nothing
+pending.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/``. The views described
-here, and the committed copies in ``views/``, come from the layout of run R11
-(the flow of commit ``468a362``); each file's title names the layout by the
-checksum of its final DEF.
+here, and the committed copies in ``views/``, come from the layout of run R20
+(layout settings of commit ``f476823``, views of ``e78d0e8``). Each file's
+title names the layout by the checksum of its final DEF, which is sha256
+``1220cbcd79499e65`` for R20 and its rebuilds in R21 and R23.
+
+The LEF of release 2.0 differs from release 1.1's in its size, 316.17 x
+212.22 um in place of 325.89 x 218.70 um, and in the pin positions along
+each edge (section Pins). The pin order, edges and layers and the M9 strap
+pitch are those of release 1.1, so a top built for release 1.1 needs its
+placement and its grid over the block redone, not its connections.
 
 =============================================  ==============================================================
 File                                           Contents
@@ -45,17 +55,19 @@ one corner and one mode per session, without an input driver, so the driver
 that you place at each input is counted in your own timing. One model per
 corner serves all three modes. ``make handoff`` writes a model in each mode and
 hands off the ``func`` one only if its every arc bounds the same arc of the
-``bist`` and ``shift`` models. The bound is exact in ``shift``. In ``bist`` the
-``func`` model is pessimistic only at ``qr_valid`` (setup) and ``pri_valid``
-(setup and hold), by up to 29.4 ps at SS and 17.2 ps at FF, because
-``bist_mode`` removes their worst paths, and those ports are idle in BIST.
-Time every mode with the same model and that mode's handed-off SDC.
+``bist`` and ``shift`` models. In ``shift`` the bound is exact but for the
+clock's latest tree path, which is up to 0.30 ps shorter at SS because every
+clock gate is open. In ``bist`` the ``func`` model is pessimistic only at
+``qr_valid`` (setup, and hold at FF) and ``pri_valid`` (hold), by up to
+18.7 ps at SS and 8.1 ps at FF in run R20, because ``bist_mode`` removes their
+worst paths, and those ports are idle in BIST. Time every mode with the same
+model and that mode's handed-off SDC.
 
 ``rst_n`` and ``bist_start`` have no arc in the models. The block times them as
 the flat netlist does, by a 400 ps maximum delay from the pin to the first
-synchronizer stage, with no hold check and no setup against ``clk``. In run R11
-the path inside the block uses 54.7 ps (``rst_n``) and 55.4 ps
-(``bist_start``) of it at SS, and 28.9 and 28.4 ps at FF. Your timing of these
+synchronizer stage, with no hold check and no setup against ``clk``. In run R20
+the path inside the block uses 51.4 ps (``rst_n``) and 53.1 ps
+(``bist_start``) of it at SS, and 26.4 and 26.8 ps at FF. Your timing of these
 two pins ends at the block pin. To bound your own wire to them, put your own
 ``set_max_delay`` on the instance pin.
 
@@ -138,8 +150,9 @@ Keep-outs and routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The repository sets no halo around the block. Inside it, the cells and the
-power grid keep to the core, and in run R11 no grid shape comes closer than
-2.13 um to the die edge.
+power grid keep to the core. The grid's rails and strap ends straddle the core
+boundary, and in run R20 no grid shape comes closer than 2.137 um to the die
+edge (the ends of the M5 straps at the south and north edges).
 
 The block uses every metal layer from M1 to M9. Signals use M1 to M7 (M1 inside
 the cells and routing on M2 to M7, with the clock tree on M5 to M7). The power
@@ -162,20 +175,35 @@ straps at x = 9.36 + 21.6k um, for k from 0 to 14, so each rail has a pitch
 of 21.6 um. In MY these become 7.61 + 21.6k um for VSS and 4.41 + 21.6k um
 for VDD.
 
-The static IR drop of release 1.1 in run R11 is 1.53% on VDD and 1.88% on VSS. That
-figure takes every M9 strap of both rails as an ideal source, so it holds only
-if your grid connects to all 15 straps of each rail. The specification's limit is
-3% per rail in total. Your grid's drop from the supply to the straps adds to the
-block's, which leaves 1.47% of the supply for the top on VDD and 1.12% on VSS.
+The static IR drop in run R20 is 1.73% on VDD and 1.78% on VSS. That figure
+takes every M9 strap of both rails as an ideal source, so it holds only if your
+grid connects to all 15 straps of each rail. The specification's limit is 3%
+per rail in total. Your grid's drop from the supply to the straps adds to the
+block's, which leaves 1.27% of the supply for the top on VDD and 1.22% on VSS.
 
-The block of release 1.1 takes 297.3 mW in the workload run at the typical
-corner (run R15), 228.5 mW of it in the macros. The first layout of release
-2.0 (run R20, not signed off) takes 170.1 mW: 104.9 mW in the macros, of
-which 96.0 mW is their stated power and 4.5 mW the clock-pin energy of the
-kit's model, now that each macro is clocked only in the cycles that enable
-it, and 65.2 mW in the standard cells. Its static IR drop is 1.73% on VDD
-and 1.78% on VSS under the same ideal sources. The macro figures are
-estimates (section What rests on estimates).
+In the workload run at the typical corner the layout of run R20 takes
+170.1 mW, split by class as below. The macro rows, and so the total, are
+estimates, because they rest on the kit's abstract, typical-only macro model
+(section What rests on estimates). Each macro is now clocked only in the cycles
+that enable it, so the model's clock-pin energy is small. Release 1.1 is given
+for comparison.
+
+==============================================  ==========
+Class                                           Power (mW)
+==============================================  ==========
+Macros, stated power (estimate)                 96.00
+Macros, clock-pin energy (estimate)             4.50
+Macros, leakage and other pins (estimate)       4.45
+Flops                                           34.25
+Clock buffers                                   14.22
+Clock gates                                     0.09
+Logic                                           11.06
+Inverters                                       4.13
+Buffers                                         1.41
+Standard cells, the six rows above              65.16
+Total (run R20)                                 170.10
+Total of release 1.1 (run R15)                  297.3
+==============================================  ==========
 
 Clock
 -----
@@ -185,12 +213,12 @@ Clock
 pin with a skew bound of 30 ps and a sink slew of 60 ps.
 
 =====================================  ==================  ==================
-Figure (run R11, extracted wires)      Slow corner (SS)    Fast corner (FF)
+Figure (run R20, extracted wires)      Slow corner (SS)    Fast corner (FF)
 =====================================  ==================  ==================
-Insertion delay, pin to registers      308.5 to 340.9 ps   188.8 to 223.2 ps
-Mean insertion delay                   324.0 ps            207.5 ps
-Register skew                          32.4 ps             34.5 ps
-SRAM clock ahead of its collar         33.7 to 69.6 ps     24.3 to 49.7 ps
+Insertion delay, pin to registers      284.7 to 330.5 ps   171.6 to 216.8 ps
+Mean insertion delay                   302.3 ps            193.0 ps
+Register skew                          45.8 ps             45.2 ps
+SRAM clock ahead of its collar         34.7 to 72.2 ps     28.2 to 57.4 ps
 =====================================  ==================  ==================
 
 Balance your tree so that the block's registers are clocked with the registers
@@ -273,8 +301,9 @@ Ports                                            Dir    Max delay outside       
 The functional budgets hold in all three modes. In ``func`` and ``bist`` the
 scan ports are idle, and their 150 ps keeps the chain ends beside their pins.
 In ``shift`` the tester takes 1.5 ns of each 5 ns cycle for its pads and skew.
-In run R11 the registers behind the ports are clocked within 16.6 ps of the
-mean arrival, against a limit of 35.7 ps (5% of the period).
+In run R20 the registers behind the ports are clocked within 20.1 ps of the
+mean arrival at SS and 21.1 ps at FF, against a limit of 35.7 ps (5% of the
+period).
 
 The Liberty models hold the share inside the block. Their arcs are measured from
 the ``clk`` pin, so the block's insertion delay is part of each arc. For an
@@ -291,7 +320,7 @@ the block's tree delay off every check. The models' setup and hold arcs already
 hold the block's 5% derates, while their clock-to-output arcs are nominal, so
 apply your own derates at the top. The handed-off SDC of each mode writes the
 budgets out as numbers, counted from the clock arrival of one register near
-the mean (301.1 ps at the slow corner in run R11), so it reads without the
+the mean (280.6 ps at the slow corner in run R20), so it reads without the
 project's own constraint files. The files in ``constraints/`` are the project's
 source for them: ``common.sdc`` and one file per mode, whose budgets follow the
 tree when they are read.
@@ -306,25 +335,25 @@ read up to 5 ps more optimistic than the flat netlist (0.7% of the period),
 and up to 40 ps more pessimistic, because the models' writer computes some
 input path delays higher than the sign-off timer. It also fails if a model has
 an arc at ``rst_n`` or ``bist_start``, or if the flat netlist times them other
-than by the maximum delay. The figures from the layout of run R11 (``final.def``
-sha256 ``fd0fc318e1b38b08``) are below, as model minus flat netlist.
+than by the maximum delay. The figures from the layout of run R20 (``final.def``
+sha256 ``1220cbcd79499e65``) are below, as model minus flat netlist.
 
-=====  =====  ===================  ===================  ===============  ============
-Mode   Corner Widest setup offset  Widest hold offset   Most optimistic  Checks over
-                                                                         5 ps
+=====  ======  ===================  ==================  ===============  ==================
+Mode   Corner  Widest setup offset  Widest hold offset  Most optimistic  Checks over 5 ps
                                                                          pessimistic
-=====  =====  ===================  ===================  ===============  ============
-func   SS     -13.5 ps             -37.2 ps             +0.54 ps         101
-bist   SS     -17.6 ps             -37.2 ps             +0.54 ps         102
-shift  SS     -13.7 ps             -37.2 ps             +0.54 ps         102
-func   FF     -5.1 ps              -17.6 ps             +0.12 ps         82
-bist   FF     -15.7 ps             -17.6 ps             +0.12 ps         83
-shift  FF     -5.2 ps              -17.6 ps             +0.55 ps         82
-=====  =====  ===================  ===================  ===============  ============
+=====  ======  ===================  ==================  ===============  ==================
+func   SS      -6.5 ps              -10.9 ps            +0.30 ps         8
+bist   SS      -10.8 ps             -10.9 ps            +0.30 ps         9
+shift  SS      -6.4 ps              -10.9 ps            +0.63 ps         6
+func   FF      -4.4 ps              -7.8 ps             +0.17 ps         16
+bist   FF      -6.5 ps              -7.8 ps             +0.17 ps         17
+shift  FF      -4.2 ps              -7.8 ps             +0.55 ps         16
+=====  ======  ===================  ==================  ===============  ==================
 
-In ``shift`` the timer leaves the registers behind the 69 clock gates untimed,
-because their test enable is held at 1 and the kit's gate cell then passes no
-clock edge in the timer. The flat reference of the read-back holds those 69
+In ``shift`` the timer leaves everything behind the 117 clock gates untimed
+(the registers behind 83 of them and the macros behind the other 34), because
+their test enable is held at 1 and the kit's gate cell then passes no clock
+edge in the timer. The flat reference of the read-back holds those 117
 enables at 0 in ``shift`` instead, and differs from the ``shift`` SDC there
 only. ``make handoff-check-bad`` shows the check refusing a slow model without
 one hold arc, a fast model with one hold arc 20 ps optimistic, a model with an
@@ -344,8 +373,8 @@ In ``func`` and ``bist`` mode ``test_mode`` and ``scan_en`` are low.
 
 The chains are stitched after the clock tree, so that the flops of one clock
 leaf follow one another and a shift hop seldom crosses from one leaf to another
-(1,405 of 31,802 hops do). The leaves are cut into 24 runs by their x
-position, chain 0 in the west. Each chain runs north along the west half of its
+(1,458 of 30,957 hops do in run R20). The leaves are cut into 24 runs by
+their x position, chain 0 in the west. Each chain runs north along the west half of its
 run and back south along the east half, so that both its ends lie near the
 south edge.
 
@@ -353,14 +382,14 @@ south edge.
 Figure                                 Value
 =====================================  ============================================
 Chains                                 24
-Length (run R11)                       1,326 in chains 0 and 1, 1,325 in the rest
+Length (run R20)                       1,290 in chains 0 to 20, 1,289 in 21 to 23
 Shift clock                            5 ns
 =====================================  ============================================
 
 A chain inverts its data at every flop, because the ASAP7 scan flop has only an
 inverting output, and holds no other inverter between its flops. The chains of
-1,326 flops (0 and 1) return their data as it was shifted in, and the other 22
-return it inverted. The scan shift simulation of the final netlist checks
+1,290 flops (0 to 20) return their data as it was shifted in, and the other
+three return it inverted. The scan shift simulation of the final netlist checks
 every chain's length and polarity.
 
 The test pins are static within a mode and are not registered. Change them only
@@ -384,14 +413,14 @@ solid background and once on a checkerboard.
    undefined after BIST.
 
 A ``bist_start`` edge while a run is going on is ignored, and so is one while
-``bist_mode`` is low. In run R11 the bench measured 5,127 cycles from the
+``bist_mode`` is low. In run R20 the bench measured 5,127 cycles from the
 ``bist_start`` edge to ``bist_done``, on the RTL and on the final netlist, which
 is 3.66 us at 714 ps. The specification's limit is 20,000 cycles.
 
 The index of a macro follows the specification (section Memories). In the
 vector buffer it is 8b + 2r + w for bank b, row r and word w. In the R buffer it
 is 16 + 3b + w, and in the prior buffer 22 + 3r + w. ``bist_map.csv`` gives the
-instance of each bit as read from the final DEF. The names in run R11 are those
+instance of each bit as read from the final DEF. The names in run R20 are those
 of the RTL hierarchy.
 
 ====  =========================================================  ===================
@@ -449,8 +478,8 @@ What rests on estimates
 - The kit has no LVS deck and no antenna rules. The sign-off LVS traced the
   GDS's metal and vias to the cells' pins and extracted no device, and both DRC
   and LVS take the SRAMs as black boxes at their LEF pins. The GDS holds the two
-  SRAM cells by name with no shapes (run R10), because the kit ships no layout
-  for them.
+  SRAM cells by name with no shapes (runs R10 and R20), because the kit ships
+  no layout for them.
 - The IR figure is static and takes every M9 strap as an ideal source. The SoC's
   bump map and the share of the 3% that its own grid takes are not known here,
   so the figure is optimistic for the top.
