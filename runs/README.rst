@@ -44,6 +44,7 @@ R19    ``67afb5a``, K = 8       clock tree          -1.6 e      (n/a)      (n/a)
 R20    ``67afb5a``, K = 8       GDS, sign-off       +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
 R21    ``67afb5a``, K = 8       GDS, SIGNOFF OPEN   +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
 R22    ``67afb5a``, K = 8       CI, early run       (R20)       (R20)      (R20)      (R20)     (R20) 117,336      (R20)
+R23    ``67afb5a``, K = 8       release, PASS       +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -118,3 +119,5 @@ Records
   outline of RTL freeze 2, after the record was written again
 - ``r22_ci_early_run.rst``: why sign-off's early run set CI's time, its
   fix by threads, and CI measured in a fresh clone
+- ``r23_release.rst``: the release run of release 2.0 from a clean checkout,
+  with the SLVT share and the clock spread broken down
