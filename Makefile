@@ -27,10 +27,15 @@ help:
 	@echo "make units-grt          the same on the globally routed design (make grt), with its routes"
 	@echo "make check-floorplan-bad  the same check on a DEF with a flipped macro, which must fail"
 	@echo "make lint               lint of the RTL at K = 8, 16 and 24"
-	@echo "make bench              the bench's ten runs in Verilator"
+	@echo "make bench              the bench's twelve runs in Verilator"
+	@echo "make regression         the twelve runs over ten seeds, SEEDS=\"1 2 ...\" to choose them"
+	@echo "make drive-bad          windows driven a quarter period after the edge, which must fail"
+	@echo "make skid-fill-bad      backpressure with prior beats eight cycles apart, whose skid entry never fills, which must fail"
+	@echo "make prior-ahead-bad    prior_ahead with priors returned after their LLR beats, which must fail"
+	@echo "make prior-order-bad    prior_ahead on a prior buffer that writes before a read of the row, which must fail"
+	@echo "make prior-ready-bad    prior_ahead on a prior port whose ready stays high with two beats held, which must fail"
 	@echo "make kother             the bench at K = 16 and K = 24 against their cases"
-	@echo "make close-children     the bench on the case whose children lie close in score"
-	@echo "make close-children-bad the same case on a child sorter that names one child wrong, which must fail"
+	@echo "make close-children-bad close_children on a child sorter that names one child wrong, which must fail"
 	@echo "make enable-check-bad   the bench on a vector buffer with an extra read enable, which must fail"
 	@echo "make enable-check-gate-bad  the bench with one macro clock gate held open, which must fail"
 	@echo "make reset-gate-bad     four-state and reset runs on a write pointer whose gate enable lacks the reset, which must fail"
@@ -161,36 +166,59 @@ lint:
 	@echo "lint: PASS at K = 8, 16 and 24"
 
 # Bench
+COMMA := ,
 BENCH_DIR = build/bench
-BENCH_RUNS = workload windows framing saturate single reset_traffic reset_repeat backpressure bist_pass bist_fail
+BENCH_RUNS = workload windows framing saturate single reset_traffic reset_repeat backpressure bist_pass bist_fail \
+  close_children prior_ahead
+BENCH_CHECKS = 4
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -j $(NUM_CORES) -f tb/tallapoosa_sd_tb.f tb/models/ICGx1_ASAP7_75t_R.sv \
   --top-module tallapoosa_sd_tb
 # Builds for short runs skip the C++ optimizer: compile time, not run time, sets their cost
 QUICK_BUILD = -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-.PHONY: bench kother
-bench:
+.PHONY: bench bench-build kother
+bench-build:
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building at K=8"
 	@$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/k8 -o sim > $(BENCH_DIR)/k8.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k8.build.log; exit 1; }
+
+# Every run must also show the checks bound into the RTL attached
+bench: bench-build
 	@for run in $(BENCH_RUNS); do \
 	  $(BENCH_DIR)/k8/sim +verilator+quiet +test=$$run > $(BENCH_DIR)/$$run.log 2>&1; \
 	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" $(BENCH_DIR)/$$run.log | tail -1); \
 	  echo "bench: $$run: $${result:-no verdict}"; \
 	  [ "$$result" = "BENCH PASS" ] || exit 1; \
+	  grep -q "checks attached: $(BENCH_CHECKS) (" $(BENCH_DIR)/$$run.log \
+	    || { echo "bench: FAIL, $$run did not attach the $(BENCH_CHECKS) checks"; exit 1; }; \
 	done
 
-# The legal K values that the design does not use run a short case of their own
-kother:
-	@mkdir -p $(BENCH_DIR)
-	@for k in 16 24; do \
-	  echo "kother: building at K=$$k"; \
-	  $(VERILATOR_BENCH) $(QUICK_BUILD) -DTSD_K=$$k -Mdir $(BENCH_DIR)/k$$k -o sim > $(BENCH_DIR)/k$$k.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k$$k.build.log; exit 1; }; \
-	  $(BENCH_DIR)/k$$k/sim +verilator+quiet +test=kother +case=k$$k > $(BENCH_DIR)/kother_k$$k.log 2>&1; \
-	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" $(BENCH_DIR)/kother_k$$k.log | tail -1); \
-	  echo "kother: K=$$k: $${result:-no verdict}"; \
-	  [ "$$result" = "BENCH PASS" ] || exit 1; \
-	done
+# Every run over several seeds, each seed in a folder of its own, all seeds side by side
+SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+REGRESSION_DIR = build/regression
+
+.PHONY: regression
+regression: bench-build
+	@rm -rf $(REGRESSION_DIR) && mkdir -p $(REGRESSION_DIR)
+	@echo "regression: runs $(BENCH_RUNS)"
+	@echo "regression: seeds $(SEEDS), $(NUM_CORES) at a time, logs in $(REGRESSION_DIR)"
+	@for seed in $(SEEDS); do echo $$seed; done | xargs -P $(NUM_CORES) -I SEED sh -c \
+	  'mkdir -p $(REGRESSION_DIR)/seed_SEED; for run in $(BENCH_RUNS); do \
+	     $(BENCH_DIR)/k8/sim +verilator+quiet +test=$$run +seed=SEED > $(REGRESSION_DIR)/seed_SEED/$$run.log 2>&1; \
+	     result=$$(grep -E "^BENCH (PASS|FAIL)$$" $(REGRESSION_DIR)/seed_SEED/$$run.log | tail -1); \
+	     echo "SEED $$run $${result:-no verdict}" >> $(REGRESSION_DIR)/seed_SEED/results.txt; \
+	   done; echo "regression: seed SEED done"'
+	@failed=0; for seed in $(SEEDS); do \
+	  while read seed_name run verdict; do \
+	    echo "regression: seed $$seed_name $$run: $$verdict"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  done < $(REGRESSION_DIR)/seed_$$seed/results.txt; \
+	done; \
+	total=$$(( $(words $(SEEDS)) * $(words $(BENCH_RUNS)) )); \
+	found=$$(cat $(REGRESSION_DIR)/seed_*/results.txt | wc -l); \
+	[ $$found -eq $$total ] || { echo "regression: FAIL, $$found results for $$total runs"; exit 1; }; \
+	[ $$failed -eq 0 ] || { echo "regression: FAIL, $$failed of $$total runs did not pass"; exit 1; }; \
+	echo "regression: PASS, $$total runs"
 
 # The workload on a copy whose vector buffer enables macros 2 and 3 on a read of the other bank, which must fail
 ENABLE_BAD_DIR = $(BENCH_DIR)/enable_bad
@@ -205,10 +233,12 @@ enable-check-bad:
 	@cd $(ENABLE_BAD_DIR) && obj/sim +verilator+quiet +test=workload > workload.log 2>&1; \
 	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" workload.log | tail -1); \
 	  grep -m 3 "FAIL enable" workload.log; \
-	  if [ "$$result" = "BENCH FAIL" ] && grep -q "FAIL enable: macro [23] (vector bank 0 row 1" workload.log; then \
-	    echo "enable-check-bad: PASS, the enable check failed the workload on the extra read enable"; \
+	  grep -m 3 "FAIL macro pins" workload.log; \
+	  if [ "$$result" = "BENCH FAIL" ] && grep -q "FAIL enable: macro [23] (vector bank 0 row 1" workload.log \
+	    && grep -q "FAIL macro pins: vector buffer read enables macro [0-9]* outside group" workload.log; then \
+	    echo "enable-check-bad: PASS, the enable check and the macro pin check failed the workload on the extra read enable"; \
 	  else \
-	    echo "enable-check-bad: FAIL, the run ended in $${result:-no verdict} without the enable failure"; exit 1; \
+	    echo "enable-check-bad: FAIL, the run ended in $${result:-no verdict} without both failures"; exit 1; \
 	  fi
 
 # The workload on a copy whose macro 2 has its clock gate held open, which must fail on that macro's clock edges
@@ -226,9 +256,11 @@ enable-check-gate-bad:
 	  grep -m 3 "FAIL enable" workload.log; \
 	  grep "enable check: macro 2 (.*clock edges" workload.log; \
 	  others=$$(grep "FAIL enable" workload.log | grep -vc "FAIL enable: macro 2 (vector bank 0 row 1 word 0) has a clock edge"); \
-	  if [ "$$result" = "BENCH FAIL" ] && [ "$$others" -eq 0 ] \
-	    && grep -q "FAIL enable: macro 2 (vector bank 0 row 1 word 0) has a clock edge with chip enable 0 outside shift" workload.log; then \
-	    echo "enable-check-gate-bad: PASS, the enable check failed the workload on the clock edges of the open gate"; \
+	  pins=$$(grep "FAIL macro pins" workload.log | grep -vc "FAIL macro pins: macro 2 has a clock edge with chip enable 0 outside shift"); \
+	  if [ "$$result" = "BENCH FAIL" ] && [ "$$others" -eq 0 ] && [ "$$pins" -eq 0 ] \
+	    && grep -q "FAIL enable: macro 2 (vector bank 0 row 1 word 0) has a clock edge with chip enable 0 outside shift" workload.log \
+	    && grep -q "FAIL macro pins: macro 2 has a clock edge with chip enable 0 outside shift" workload.log; then \
+	    echo "enable-check-gate-bad: PASS, the enable check and the macro pin check failed the workload on the clock edges of the open gate"; \
 	  else \
 	    echo "enable-check-gate-bad: FAIL, the run ended in $${result:-no verdict} without the clock-edge failure on macro 2 alone"; exit 1; \
 	  fi
@@ -260,38 +292,21 @@ reset-gate-bad: xcheck-reset-gate-bad
 	if [ -n "$$missed" ]; then echo "reset-gate-bad: FAIL, the fault was not caught by$$missed"; exit 1; fi
 	@echo "reset-gate-bad: PASS, the four-state run and both reset runs caught the write pointer that the reset missed"
 
-# The close_children case on the bench's K = 8 build, in a folder that holds it as short_single, which is the case
-# that the single run reads
-CLOSE_FILES = count qr out pri
-
-.PHONY: close-children close-children-bad
-close-children:
-	@mkdir -p $(BENCH_DIR)/close_children
-	@echo "close-children: building the bench at K=8"
-	@$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/k8 -o sim > $(BENCH_DIR)/k8.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k8.build.log; exit 1; }
-	@for kind in $(CLOSE_FILES); do ln -sfn $(CURDIR)/tests/cases/close_children.$$kind $(BENCH_DIR)/close_children/short_single.$$kind; done
-	@cd $(BENCH_DIR) && k8/sim +verilator+quiet +test=single +cases=close_children > close_children.log 2>&1; \
-	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" close_children.log | tail -1); \
-	  grep -m 3 "FAIL" close_children.log; \
-	  grep "totals:" close_children.log; \
-	  echo "close-children: $${result:-no verdict}, log in $(BENCH_DIR)/close_children.log"; \
-	  [ "$$result" = "BENCH PASS" ]
-
-# The same case on a copy whose level 5 child sorter names the wrong child in place 6 of lane 0, which must fail
+# The close_children run on a copy whose level 5 child sorter names the wrong child in place 6 of lane 0, which must fail
 CLOSE_BAD_DIR = $(BENCH_DIR)/close_children_bad
 
+.PHONY: close-children-bad
 close-children-bad:
-	@rm -rf $(CLOSE_BAD_DIR) && mkdir -p $(CLOSE_BAD_DIR)/close_children
+	@rm -rf $(CLOSE_BAD_DIR) && mkdir -p $(CLOSE_BAD_DIR)
 	@cp -r rtl tb tests $(CLOSE_BAD_DIR)/
 	@cd $(CLOSE_BAD_DIR) && patch -s -p1 < $(CURDIR)/tests/faults/child_sorter_place.patch
 	@echo "close-children-bad: building the patched copy in $(CLOSE_BAD_DIR)"
 	@cd $(CLOSE_BAD_DIR) && $(VERILATOR_BENCH) $(QUICK_BUILD) -Mdir obj -o sim > build.log 2>&1 || { tail -20 build.log; exit 1; }
-	@for kind in $(CLOSE_FILES); do ln -s ../tests/cases/close_children.$$kind $(CLOSE_BAD_DIR)/close_children/short_single.$$kind; done
-	@cd $(CLOSE_BAD_DIR) && obj/sim +verilator+quiet +test=single +cases=close_children > close_children.log 2>&1; \
+	@cd $(CLOSE_BAD_DIR) && obj/sim +verilator+quiet +test=close_children > close_children.log 2>&1; \
 	  result=$$(grep -E "^BENCH (PASS|FAIL)$$" close_children.log | tail -1); \
 	  grep -m 3 "FAIL" close_children.log; \
 	  grep "totals:" close_children.log; \
-	  if [ "$$result" = "BENCH FAIL" ] && grep -Eq "FAIL short_single beat [0-9]+: expected" close_children.log; then \
+	  if [ "$$result" = "BENCH FAIL" ] && grep -Eq "FAIL close_children beat [0-9]+: expected" close_children.log; then \
 	    echo "close-children-bad: PASS, the case failed the wrong child name on its LLR beats"; \
 	  else \
 	    echo "close-children-bad: FAIL, the run ended in $${result:-no verdict} without a wrong LLR beat"; exit 1; \
@@ -332,7 +347,7 @@ early-placed:
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full
 	$(MAKE) --no-print-directory -j $(words $(READBACK_FLAT)) $(READBACK_FLAT)
-	$(MAKE) --no-print-directory xcheck check-layout check-clock routed-gate equivalence scan-shift handoff-check close-children
+	$(MAKE) --no-print-directory xcheck check-layout check-clock routed-gate equivalence scan-shift handoff-check bench
 
 tools-check:
 	@$(PYTHON) tools/check_tools.py
@@ -480,7 +495,7 @@ EQUIVALENCE_CORES = $(shell echo $$(( $(NUM_CORES) - $(SCAN_CORES) > 1 ? $(NUM_C
 CI_FINAL_LANES = scan:scan-shift:$(SCAN_CORES) equivalence:equivalence:$(EQUIVALENCE_CORES) checks:ci-final-checks:1
 
 .PHONY: ci-bench ci-faults ci-layout ci-early ci-final ci-final-checks
-ci-bench: lint model kother xcheck
+ci-bench: lint model kother xcheck drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad
 
 ci-faults: enable-check-bad enable-check-gate-bad reset-gate-bad
 

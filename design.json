@@ -46,7 +46,9 @@
   "top": "tallapoosa_sd_tb",
   "files": [
    "tb/models/tsd_fault_pkg.sv",
+   "tb/tsd_check_pkg.sv",
    "tb/tsd_stream_monitor.sv",
+   "tb/tsd_macro_pin_check.sv",
    "tb/tallapoosa_sd_tb.sv"
   ],
   "inc": [],
@@ -64,7 +66,9 @@
    "+test=reset_repeat",
    "+test=backpressure",
    "+test=bist_pass",
-   "+test=bist_fail"
+   "+test=bist_fail",
+   "+test=close_children",
+   "+test=prior_ahead"
   ]
  },
  "spec": "doc/specification.rst",

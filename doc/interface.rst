@@ -173,7 +173,13 @@ beat waits in the port's skid buffer, which holds two beats. ``pri_ready``
 stays high while one beat waits and falls once a second beat is held behind
 it. A pass read and a prior write that meet on one prior macro in one cycle
 are ordered read first. The write is done a cycle later, and the read sees
-the old prior.
+the old prior. Pass reads are at least eight cycles apart, so a write is
+never deferred twice. The deferred write keeps its place in the write
+register, and the carry register before it takes a beat in that cycle only
+if it is empty. A beat that cannot move waits at the head of the skid
+buffer, and a beat that arrives behind it fills the skid entry, so
+``pri_ready`` falls. Every beat taken is written exactly once, in the order
+taken.
 
 The port takes at most two beats in any three cycles, because a beat waits
 while the write pipeline holds two priors. That is more than the one prior

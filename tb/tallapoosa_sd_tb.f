@@ -1,5 +1,5 @@
-+define+TSD_ENABLE_CHECK
 tb/models/tsd_fault_pkg.sv
+tb/tsd_check_pkg.sv
 rtl/tsd_pkg.sv
 rtl/tsd_stage_pkg.sv
 rtl/tsd_control_pkg.sv
@@ -30,5 +30,9 @@ rtl/tsd_window_ctrl.sv
 tb/models/fakeram7_128x64.sv
 tb/models/fakeram_256x64.sv
 tb/tsd_stream_monitor.sv
+tb/tsd_macro_pin_check.sv
 tb/tsd_macro_enable_check.sv
+tb/tsd_prior_port_check.sv
+tb/tsd_prior_read_check.sv
+tb/tsd_bench_binds.sv
 tb/tallapoosa_sd_tb.sv

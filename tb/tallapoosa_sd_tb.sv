@@ -28,6 +28,10 @@ module tallapoosa_sd_tb;
   localparam int WORKLOAD_TAIL = 16;
   localparam int WINDOWS_SHOWN = 16;
 
+  // The write pipeline refuses a beat for one cycle, two with a deferred
+  // write, so a longer refusal can only be a wait for the producing read.
+  localparam int LONG_REFUSAL = 3;
+
   // ports
   logic                clk;
   logic                rst_n;
@@ -86,7 +90,11 @@ module tallapoosa_sd_tb;
   int unsigned seed;
   real         period_ns;
   real         input_delay;
+  real         drive_point;
   longint      watchdog_cycles;
+  string       prior_return;
+  int          prior_delay = -1;
+  int          prior_spacing;
 
   // run state
   longint cycle = 0;
@@ -98,6 +106,14 @@ module tallapoosa_sd_tb;
   int     qr_violations;
   int     pri_violations;
   int     llr_violations;
+  longint pri_refused;
+  int     refused_run;
+  longint long_refusals;
+  bit     require_long_refusal;
+  longint drive_changes;
+  int     drive_failures;
+  realtime last_rise;
+  bit     rise_seen;
 
   // loaded case
   string        case_name;
@@ -152,7 +168,10 @@ module tallapoosa_sd_tb;
   logic [204:0] pri_queue [$];
   longint       pri_due [$];
   longint       pri_last_due;
+  longint       pri_next_send;
   bit           pri_front_stale;
+  bit           pri_ahead;
+  int           ahead_sent;
   int           pri_taken;
   int           stale_taken;
   int           stale_expected;
@@ -160,6 +179,7 @@ module tallapoosa_sd_tb;
 
   // reset and mode watch
   int          low_edges;
+  int          high_edges;
   bit          reset_seen;
   int          mode_edges;
   int unsigned test_random;
@@ -187,13 +207,36 @@ module tallapoosa_sd_tb;
   initial begin
     period_ns = 0.714;
     void'($value$plusargs("period_ns=%f", period_ns));
-    input_delay = period_ns / 8.0;
+    drive_point = period_ns / 8.0;
+    input_delay = drive_point;
+    void'($value$plusargs("drive_ns=%f", input_delay));
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    tsd_check_pkg::cycle <= cycle + 1;
+    last_rise = $realtime;
+    rise_seen = 1'b1;
+  end
+
+  // Hold the drive to an eighth of a period after the rising edge
+  // Every change of a driven stream input must come at that point, so a
+  // drive moved onto the edge, where it races with the block's flops, fails.
+  always @(qr_valid or qr_data or pri_valid or pri_data or pri_first or pri_tag or llr_ready) begin
+    realtime offset;
+    if (rise_seen) begin
+      offset = $realtime - last_rise;
+      drive_changes = drive_changes + 1;
+      if (offset < drive_point - 0.001 || offset > drive_point + 0.001) begin
+        drive_failures = drive_failures + 1;
+        if (drive_failures <= FAILURES_SHOWN) begin
+          $display("[cycle %0d] FAIL drive: a stream input changed %0.3f ns after the rising edge, not at %0.3f ns",
+                   cycle, offset, drive_point);
+        end
+      end
+    end
   end
 
   // protocol checks on the three streams
@@ -224,14 +267,15 @@ module tallapoosa_sd_tb;
     .violations (llr_violations)
   );
 
-  // Check every macro's enables through the wrappers. Only the RTL has them,
-  // so only the file list sets the define, and the netlist runs leave it out.
-`ifdef TSD_ENABLE_CHECK
-  tsd_macro_enable_check enable_check (
-    .clk  (clk),
-    .cycle(cycle)
+  // Check the pins that every macro takes at its clock edges
+  tsd_macro_pin_check pin_check (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .bist_mode (bist_mode),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .cycle     (cycle)
   );
-`endif
 
   // Draw from a xorshift generator; every agent keeps its own state so that
   // one seed gives the same traffic in both simulators.
@@ -279,12 +323,32 @@ module tallapoosa_sd_tb;
   task automatic finish_run(bit complete);
     int failures;
     if (!finished) begin
-      failures = errors + qr_violations + pri_violations + llr_violations;
-`ifdef TSD_ENABLE_CHECK
-      -> enable_check.report_request;
-      wait (enable_check.report_done);
-      failures = failures + enable_check.report_failures;
-`endif
+      failures = errors + qr_violations + pri_violations + llr_violations + drive_failures;
+
+      // the port-level counts
+      note($sformatf("drive: %0d stream input changes, %0d off the point %0.3f ns after the rising edge",
+                     drive_changes, drive_failures, drive_point));
+      if (drive_changes == 0) begin
+        note("FAIL drive: no stream input change was seen, so the drive point was not checked");
+        failures = failures + 1;
+      end
+      note($sformatf("prior port: %0d cycles with pri_valid high and pri_ready low after reset, %0d refusals of %0d %s",
+                     pri_refused, long_refusals, LONG_REFUSAL, "cycles or more"));
+      if (tsd_check_pkg::require_skid_fill && pri_refused == 0) begin
+        note("FAIL prior port: this run must fill the skid entry, and pri_ready never fell with a beat offered");
+        failures = failures + 1;
+      end
+      if (require_long_refusal && long_refusals == 0) begin
+        note($sformatf("FAIL prior port: %s, and no refusal lasted %0d cycles",
+                       "this run must hold a beat for the producing pass's read", LONG_REFUSAL));
+        failures = failures + 1;
+      end
+
+      // the checks bound into the block and the macro models
+      tsd_check_pkg::report_now = 1'b1;
+      wait (tsd_check_pkg::reported == tsd_check_pkg::attached);
+      failures = failures + tsd_check_pkg::failures;
+      note($sformatf("checks attached: %0d (%s)", tsd_check_pkg::attached, tsd_check_pkg::names));
       note($sformatf("totals: %0d QR beats taken, %0d output beats checked, %0d prior beats taken, %0d failures",
                      total_qr_taken + qr_taken, total_beats_checked + out_index, total_pri_taken + pri_taken,
                      failures));
@@ -347,6 +411,29 @@ module tallapoosa_sd_tb;
     end
   endfunction
 
+  // Queue every prior that the pass of this header will earn
+  // The decoder stand-in sends them at once, ahead of the pass's LLR beats,
+  // so most of them reach the port before the pass has read their vectors.
+  function automatic void send_ahead();
+    int count;
+    count = 0;
+    for (int i = out_index + 1; i < out_total && !out_words[i][193]; i++) begin
+      count = count + 1;
+    end
+    if (prior_index + count > pri_total) begin
+      fail($sformatf("%s: the pass at output beat %0d needs prior beats %0d to %0d, but the case has %0d", case_name,
+                     out_index, prior_index, prior_index + count - 1, pri_total));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      pri_queue.push_back({1'b0, pri_words[prior_index]});
+      pri_due.push_back(cycle);
+      prior_index = prior_index + 1;
+    end
+    ahead_sent = ahead_sent + count;
+    note($sformatf("%s: %0d priors sent ahead of their pass's LLR beats", case_name, count));
+  endfunction
+
   // Compare an output beat with the next expected one
   function automatic void take_output();
     logic [193:0] actual;
@@ -371,6 +458,9 @@ module tallapoosa_sd_tb;
           window_count = window_count + 1;
         end
         note($sformatf("%s header at beat %0d: %s", case_name, out_index, header_text(llr_data)));
+        if (producing && pri_enable && pri_ahead) begin
+          send_ahead();
+        end
       end else begin
         if (data_beats == 0) begin
           first_data_cycle = cycle;
@@ -384,7 +474,7 @@ module tallapoosa_sd_tb;
           window_last[window_count - 1] = cycle;
           window_beats[window_count - 1] = window_beats[window_count - 1] + 1;
         end
-        if (producing && pri_enable) begin
+        if (producing && pri_enable && !pri_ahead) begin
           schedule_prior();
         end
       end
@@ -423,6 +513,15 @@ module tallapoosa_sd_tb;
     end
     llr_ready <= #(input_delay) reset_seen && next_ready();
 
+    if (reset_seen && high_edges > RESET_MIN && !bist_mode && pri_valid && pri_ready === 1'b0) begin
+      pri_refused = pri_refused + 1;
+      refused_run = refused_run + 1;
+      if (refused_run == LONG_REFUSAL) begin
+        long_refusals = long_refusals + 1;
+      end
+    end else begin
+      refused_run = 0;
+    end
     if (pri_valid && pri_ready === 1'b1) begin
       pri_taken = pri_taken + 1;
       if (pri_front_stale) begin
@@ -432,7 +531,8 @@ module tallapoosa_sd_tb;
     if (!pri_enable) begin
       pri_valid <= #(input_delay) 1'b0;
     end else if (!(pri_valid && pri_ready !== 1'b1)) begin
-      if (pri_queue.size() > 0 && pri_due[0] <= cycle) begin
+      if (pri_queue.size() > 0 && pri_due[0] <= cycle && pri_next_send <= cycle) begin
+        pri_next_send = cycle + longint'(prior_spacing);
         pri_front_stale = pri_queue[0][204];
         pri_first <= #(input_delay) pri_queue[0][200];
         pri_tag <= #(input_delay) pri_queue[0][199:192];
@@ -466,6 +566,7 @@ module tallapoosa_sd_tb;
       fail($sformatf("unknown control output: bist_done %b bist_fail %b", bist_done, bist_fail));
     end
     low_edges = rst_n ? 0 : low_edges + 1;
+    high_edges = rst_n ? high_edges + 1 : 0;
 
     if (bist_mode && mode_edges > MODE_SETTLE &&
         (qr_ready !== 1'b0 || pri_ready !== 1'b0 || llr_valid !== 1'b0)) begin
@@ -575,8 +676,8 @@ module tallapoosa_sd_tb;
     ready_tail = tail;
     ready_count = 0;
     ready_phase = 1'b0;
-    pri_delay_min = delay_min;
-    pri_delay_max = delay_max;
+    pri_delay_min = prior_delay >= 0 ? prior_delay : delay_min;
+    pri_delay_max = prior_delay >= 0 ? prior_delay : delay_max;
   endtask
 
   task automatic light_traffic();
@@ -682,9 +783,7 @@ module tallapoosa_sd_tb;
   task automatic test_workload();
     real cycles_per_vector;
     set_traffic(0, 0, 1, 16, 1, 50, WORKLOAD_TAIL, PRIOR_DELAY, PRIOR_DELAY);
-`ifdef TSD_ENABLE_CHECK
-    enable_check.require_every = 1'b1;
-`endif
+    tsd_check_pkg::require_every_macro = 1'b1;
     power_up(16);
     run_case("workload");
     if (data_beats < 2) begin
@@ -933,6 +1032,23 @@ module tallapoosa_sd_tb;
     run_bist(expected_fail);
   endtask
 
+  // test prior_ahead: priors sent ahead of the producing pass's reads
+  task automatic test_prior_ahead();
+    light_traffic();
+    pri_ahead = prior_return == "ahead";
+    tsd_check_pkg::require_skid_fill = 1'b1;
+    tsd_check_pkg::require_read_wait = 1'b1;
+    tsd_check_pkg::require_meeting = 1'b1;
+    require_long_refusal = 1'b1;
+    power_up(10);
+    run_case("windows");
+    note($sformatf("prior_ahead: %0d of %0d priors sent ahead (decoder stand-in returns priors %s)", ahead_sent,
+                   prior_index, prior_return));
+    if (ahead_sent == 0) begin
+      fail("prior_ahead: no prior was sent ahead of its pass");
+    end
+  endtask
+
   // test kother: a case made for the K of this build
   task automatic test_kother();
     if (other_case != $sformatf("k%0d", tsd_pkg::K)) begin
@@ -970,11 +1086,22 @@ module tallapoosa_sd_tb;
     pri_enable = 1'b0;
     prior_index = 0;
     pri_last_due = 0;
+    pri_next_send = 0;
     pri_front_stale = 1'b0;
+    pri_ahead = 1'b0;
+    ahead_sent = 0;
+    pri_refused = 0;
+    refused_run = 0;
+    long_refusals = 0;
+    require_long_refusal = 1'b0;
+    drive_changes = 0;
+    drive_failures = 0;
+    rise_seen = 1'b0;
     pri_taken = 0;
     stale_taken = 0;
     stale_expected = 0;
     low_edges = 0;
+    high_edges = 0;
     reset_seen = 1'b0;
     mode_edges = 0;
     set_traffic(0, 0, 0, 0, 0, 0, 0, PRIOR_DELAY, PRIOR_DELAY);
@@ -992,6 +1119,18 @@ module tallapoosa_sd_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("prior_delay=%d", prior_delay)) begin
+      prior_delay = -1;
+    end
+    if (!$value$plusargs("prior_spacing=%d", prior_spacing)) begin
+      prior_spacing = 0;
+    end
+    if (!$value$plusargs("prior_return=%s", prior_return)) begin
+      prior_return = test_name == "prior_ahead" ? "ahead" : "after";
+    end
+    if (prior_return != "ahead" && prior_return != "after") begin
+      fail($sformatf("unknown prior return %s", prior_return));
+    end
     watchdog_cycles = 0;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
       watchdog_cycles = test_name == "workload" ? 120000 : test_name == "backpressure" ? 80000 : 40000;
@@ -1008,8 +1147,8 @@ module tallapoosa_sd_tb;
       tsd_fault_pkg::fault_instance = "u_prior_buffer.row[1].word[2].u_sram.u_macro";
     end
     @(negedge clk);
-    note($sformatf("run started: test %s, seed %0d, period %0.3f ns, K %0d", test_name, seed, period_ns,
-                   tsd_pkg::K));
+    note($sformatf("run started: test %s, seed %0d, period %0.3f ns, drive %0.3f ns after the edge, K %0d",
+                   test_name, seed, period_ns, input_delay, tsd_pkg::K));
 
     case (test_name)
       "workload": test_workload();
@@ -1037,9 +1176,16 @@ module tallapoosa_sd_tb;
       "reset_repeat": test_reset_repeat();
       "backpressure": begin
         set_traffic(40, 8, 100, 600, 20, 200, 0, 1, 300);
+        tsd_check_pkg::require_skid_fill = 1'b1;
         power_up(10);
         run_case("windows");
       end
+      "close_children": begin
+        light_traffic();
+        power_up(10);
+        run_case("close_children");
+      end
+      "prior_ahead": test_prior_ahead();
       "bist_pass": test_bist_pass();
       "bist_fail": test_bist_fail();
       "kother": test_kother();

@@ -1,8 +1,7 @@
 // Macro enable check
 
 module tsd_macro_enable_check (
-  input logic   clk,
-  input longint cycle
+  input logic clk
 );
 
   // BIST indexes of the specification
@@ -42,7 +41,6 @@ module tsd_macro_enable_check (
   longint   active [3];
   longint   reads [MACROS];
   longint   writes [MACROS];
-  bit       require_every;
   int       violations;
   int       reset_edges;
 
@@ -143,7 +141,6 @@ module tsd_macro_enable_check (
 
   initial begin
     violations = 0;
-    require_every = 1'b0;
     reset_edges = 0;
     for (int index = 0; index < MACROS; index++) begin
       reads[index] = 0;
@@ -261,10 +258,10 @@ module tsd_macro_enable_check (
   function automatic void violation(int index, string message, request_t request);
     violations = violations + 1;
     if (violations <= FAILURES_SHOWN) begin
-      $display("[cycle %0d] FAIL enable: %s %s; access of the cycle before: %s", cycle, macro_text(index), message,
-               access_text(buffer_of(index), request));
+      $display("[cycle %0d] FAIL enable: %s %s; access of the cycle before: %s", tsd_check_pkg::cycle,
+               macro_text(index), message, access_text(buffer_of(index), request));
     end else if (violations == FAILURES_SHOWN + 1) begin
-      $display("[cycle %0d] further enable failures are counted, not shown", cycle);
+      $display("[cycle %0d] further enable failures are counted, not shown", tsd_check_pkg::cycle);
     end
   endfunction
 
@@ -282,10 +279,11 @@ module tsd_macro_enable_check (
       bad_edges[index] = bad_edges[index] + 1;
       violations = violations + 1;
       if (violations <= FAILURES_SHOWN) begin
-        $display("[cycle %0d] FAIL enable: %s has a clock edge with chip enable %b outside shift %s", cycle,
-                 macro_text(index), ce, $sformatf("(scan_en %b, test_mode %b)", scan_en, test_mode));
+        $display("[cycle %0d] FAIL enable: %s has a clock edge with chip enable %b outside shift %s",
+                 tsd_check_pkg::cycle, macro_text(index), ce,
+                 $sformatf("(scan_en %b, test_mode %b)", scan_en, test_mode));
       end else if (violations == FAILURES_SHOWN + 1) begin
-        $display("[cycle %0d] further enable failures are counted, not shown", cycle);
+        $display("[cycle %0d] further enable failures are counted, not shown", tsd_check_pkg::cycle);
       end
     end
   endfunction
@@ -402,7 +400,7 @@ module tsd_macro_enable_check (
     if (bad_total != 0) begin
       $display("enable check: FAIL, %0d macro clock edges met a low or unknown chip enable outside shift", bad_total);
     end
-    if (require_every) begin
+    if (tsd_check_pkg::require_every_macro) begin
       unused = "";
       for (int index = 0; index < MACROS; index++) begin
         if (reads[index] == 0 || writes[index] == 0) begin
@@ -421,16 +419,10 @@ module tsd_macro_enable_check (
   endfunction
 
   // Report once on the bench's request
-  // The bench ends its run from many places, and a copy of the report inlined at each made its build take
-  // half an hour, so the report runs in this one process.
-  event report_request;
-  bit   report_done;
-  int   report_failures;
-
-  always begin
-    @(report_request);
-    report_failures = report();
-    report_done = 1'b1;
+  initial begin
+    tsd_check_pkg::attach("enable");
+    wait (tsd_check_pkg::report_now);
+    tsd_check_pkg::report_result(report());
   end
 
 endmodule
