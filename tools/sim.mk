@@ -1,6 +1,7 @@
 # Four-state simulation of the bench
 
-POPPY_RUNS ?= windows bist_pass
+# Every run of the bench, with the checks bound into the RTL attached
+POPPY_RUNS ?= $(BENCH_RUNS)
 XCHECK_DIR = build/xcheck
 
 .PHONY: xcheck xcheck-bad xcheck-reset-gate-bad
@@ -17,8 +18,10 @@ xcheck:
 	  if [ $$status -ne 0 ] || [ "$$(tail -1 $(XCHECK_DIR)/$$run.log)" != "BENCH PASS" ]; then \
 	    echo "xcheck: FAIL in $$run (exit $$status), see $(XCHECK_DIR)/$$run.log"; exit 1; \
 	  fi; \
+	  grep -q "checks attached: $(BENCH_CHECKS) (" $(XCHECK_DIR)/$$run.log \
+	    || { echo "xcheck: FAIL, $$run did not attach the $(BENCH_CHECKS) checks"; exit 1; }; \
 	done
-	@echo "xcheck: PASS"
+	@echo "xcheck: PASS, $(words $(POPPY_RUNS)) runs"
 
 # The same run on a copy whose LLR valid flop has lost its reset, which must fail
 xcheck-bad:
@@ -49,3 +52,51 @@ xcheck-reset-gate-bad:
 	  else \
 	    echo "xcheck-reset-gate-bad: FAIL, the four-state run did not catch the pointer that the reset missed (exit $$status)"; exit 1; \
 	  fi
+
+# Four-state runs moved off the bench's stated drive or prior traffic, each of which must fail
+# Given as name, plusargs and the failure line that must appear.
+define poppy_bench_bad
+@mkdir -p $(XCHECK_DIR)/bad_runs
+@echo "$(1): four-state run $(2)"
+@poppy sim -f tb/tallapoosa_sd_tb.f tb/models/ICGx1_ASAP7_75t_R.sv --top tallapoosa_sd_tb $(2) \
+  > $(XCHECK_DIR)/bad_runs/$(1).log 2>&1; \
+  grep -m 3 "FAIL" $(XCHECK_DIR)/bad_runs/$(1).log; \
+  if [ "$$(tail -1 $(XCHECK_DIR)/bad_runs/$(1).log)" = "BENCH FAIL" ] && grep -q "$(3)" $(XCHECK_DIR)/bad_runs/$(1).log; then \
+    echo "$(1): PASS, the run failed as it must"; \
+  else \
+    echo "$(1): FAIL, the run did not end in BENCH FAIL with the line '$(3)'"; exit 1; \
+  fi
+endef
+
+.PHONY: drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad
+drive-bad:
+	$(call poppy_bench_bad,drive-bad,+test=windows +drive_ns=0.1785,FAIL drive: a stream input changed 0.179 ns after the rising edge)
+
+skid-fill-bad:
+	$(call poppy_bench_bad,skid-fill-bad,+test=backpressure +prior_spacing=8,FAIL prior port: this run must fill the skid entry)
+
+prior-ahead-bad:
+	$(call poppy_bench_bad,prior-ahead-bad,+test=prior_ahead +prior_return=after,prior port check: FAIL$(COMMA) this run must hold a beat for the producing pass's read)
+
+# prior_ahead in four states on a patched copy, which must fail on the named check
+# Given as name, patch and the failure line that must appear.
+define poppy_patch_bad
+@rm -rf $(XCHECK_DIR)/$(1) && mkdir -p $(XCHECK_DIR)/$(1)
+@cp -r rtl tb tests $(XCHECK_DIR)/$(1)/
+@cd $(XCHECK_DIR)/$(1) && patch -s -p1 < $(CURDIR)/tests/faults/$(2)
+@echo "$(1): four-state run prior_ahead on the copy patched with $(2)"
+@cd $(XCHECK_DIR)/$(1) && poppy sim -f tb/tallapoosa_sd_tb.f tb/models/ICGx1_ASAP7_75t_R.sv --top tallapoosa_sd_tb \
+  +test=prior_ahead > prior_ahead.log 2>&1; \
+  grep -m 3 "FAIL" prior_ahead.log; \
+  if [ "$$(tail -1 prior_ahead.log)" = "BENCH FAIL" ] && grep -q "$(3)" prior_ahead.log; then \
+    echo "$(1): PASS, prior_ahead failed on the check"; \
+  else \
+    echo "$(1): FAIL, prior_ahead did not end in BENCH FAIL with the line '$(3)'"; exit 1; \
+  fi
+endef
+
+prior-order-bad:
+	$(call poppy_patch_bad,prior_order_bad,prior_write_first.patch,FAIL prior read: the write of vector)
+
+prior-ready-bad:
+	$(call poppy_patch_bad,prior_ready_bad,prior_ready_two_held.patch,FAIL prior port: pri_ready is 1 while the skid buffer holds two beats)
