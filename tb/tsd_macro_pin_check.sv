@@ -87,8 +87,8 @@ module tsd_macro_pin_check (
       end
     end
     if (group >= 0 && count != words) begin
-      violation($sformatf("%s buffer %s enables %0d macros of group %0d, not its %0d words", buffer, kind, count,
-                          group, words));
+      violation($sformatf("%s buffer %s enables %0d macros, not the %0d words of one group", buffer, kind, count,
+                          words));
     end
     return group;
   endfunction
