@@ -4,21 +4,22 @@
 # Reads a DEF or a structural Verilog netlist and the kit's LEF sizes, and prints the area of the
 # standard logic cells (every cell but taps, fillers and decaps), taps, fillers and decaps, and macros.
 import argparse
-import os
 import re
 import sys
 from pathlib import Path
 
-PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+import kit_path
+
 LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram_256x64.lef", "fakeram7_128x64.lef"]
 
 
 def lef_sizes():
     sizes = {}
+    lef_folder = kit_path.platform("cell_area") / "lef"
     for name in LEFS:
         macro = None
-        for line in (PLATFORM / name).read_text().splitlines():
+        for line in (lef_folder / name).read_text().splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]

@@ -11,11 +11,8 @@ if {![file exists $::env(TSD_DEF)]} {
   puts "clock_extremes: FAIL, no DEF $::env(TSD_DEF)"
   exit 1
 }
-if {[info exists ::env(FLOW_HOME)]} {
-  set platform $::env(FLOW_HOME)/platforms/asap7
-} else {
-  set platform /opt/orfs/flow/platforms/asap7
-}
+source $root/scripts/kit_path.tcl
+set platform [kit_platform clock_extremes]
 set corner $::env(TSD_CORNER)
 switch -- $corner {
   slow { set tag SS }

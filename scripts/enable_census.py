@@ -12,8 +12,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+import kit_path
+
 ROOT = Path(__file__).resolve().parent.parent
-KIT_LIB = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
 LIB_GROUPS = ["SIMPLE", "AO", "OA", "INVBUF"]
 MIN_BITS = 8
 RESET_COPY = re.compile(r"(^|\.)(\w+_rst_n|reset_sync_n)$")
@@ -62,10 +63,11 @@ write_json {out}/mapped.json
 
 def unpack_libs(out):
     (out / "lib").mkdir(parents=True, exist_ok=True)
+    kit_lib = kit_path.platform("enable_census") / "lib" / "NLDM"
     for group in LIB_GROUPS:
-        found = sorted(KIT_LIB.glob(f"asap7sc7p5t_{group}_RVT_SS_nldm_*.lib.gz"))
+        found = sorted(kit_lib.glob(f"asap7sc7p5t_{group}_RVT_SS_nldm_*.lib.gz"))
         if len(found) != 1:
-            fail(f"expected one {group} RVT SS library in {KIT_LIB}, found {len(found)}")
+            fail(f"expected one {group} RVT SS library in {kit_lib}, found {len(found)}")
         target = out / "lib" / f"{group}.lib"
         if not target.exists():
             with open(target, "wb") as handle:

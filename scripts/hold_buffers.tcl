@@ -14,11 +14,8 @@ if {![info exists ::env(TSD_DEF)] || ![file exists $::env(TSD_DEF)]} {
   puts "hold_buffers: FAIL, no DEF (set TSD_DEF)"
   exit 1
 }
-if {[info exists ::env(FLOW_HOME)]} {
-  set platform $::env(FLOW_HOME)/platforms/asap7
-} else {
-  set platform /opt/orfs/flow/platforms/asap7
-}
+source $root/scripts/kit_path.tcl
+set platform [kit_platform hold_buffers]
 
 # Layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef

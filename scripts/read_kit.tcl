@@ -1,10 +1,7 @@
 # Kit libraries of one corner
 
-if {[info exists ::env(FLOW_HOME)]} {
-  set platform $::env(FLOW_HOME)/platforms/asap7
-} else {
-  set platform /opt/orfs/flow/platforms/asap7
-}
+source [file join [file dirname [info script]] kit_path.tcl]
+set platform [kit_platform read_kit]
 
 # Read the cells' and macros' Liberty of a corner (slow or fast), and their LEFs if asked
 proc read_kit {corner {with_lef 0}} {

@@ -8,6 +8,8 @@ import subprocess
 import sys
 import time
 
+import kit_path
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 24
 MARGIN = 400
@@ -18,7 +20,7 @@ SCAN_FLOP = re.compile(r"^\s*SDFHx\d_ASAP7_75t_\w+\s")
 
 
 def liberty_files():
-    lib_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    lib_dir = kit_path.platform("scan_shift") / "lib" / "NLDM"
     files = []
     for vt in ("L", "R", "SL"):
         files += [f"{lib_dir}/asap7sc7p5t_AO_{vt}VT_SS_nldm_211120.lib.gz",

@@ -20,11 +20,8 @@ if {[info exists ::env(TSD_PLACED)] && $::env(TSD_PLACED) ne ""} {
     exit 1
   }
 }
-if {[info exists ::env(FLOW_HOME)]} {
-  set platform $::env(FLOW_HOME)/platforms/asap7
-} else {
-  set platform /opt/orfs/flow/platforms/asap7
-}
+source [file join [file dirname [info script]] kit_path.tcl]
+set platform [kit_platform slvt_classes]
 
 proc plain {name} {
   string map {\\ {}} $name

@@ -7,8 +7,10 @@ import klayout.db as kdb
 import klayout.lay as klay
 from openroad import Design, Tech, set_thread_count
 
+import kit_path
+
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+PLATFORM = kit_path.platform("unit_picture")
 
 # Units in table order: key, legend, colour, name pattern
 # Only registers, clock gates, ties and macros keep their hierarchical names after synthesis.

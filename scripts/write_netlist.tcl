@@ -5,7 +5,8 @@ if {![info exists ::env(TSD_DEF)] || ![file exists $::env(TSD_DEF)]} {
   puts "write_netlist: FAIL, no DEF (set TSD_DEF)"
   exit 1
 }
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] kit_path.tcl]
+set platform [kit_platform write_netlist]
 
 # Layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
