@@ -356,42 +356,7 @@ tools-check:
 ROUTED_SPEF = $(RESULTS)/routed.spef
 DRC_REPORTS = $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/5_route_drc.rpt
 
-.PHONY: check-layout check-clock check-clock-bad routed-gate routed-gate-bad units units-placed units-grt
-check-layout:
-	TSD_DEF=$(FINAL_DEF) TSD_ROUTED=1 openroad -no_init -exit scripts/check_floorplan.tcl
-
-check-clock:
-	@for corner in slow fast; do \
-	  TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_CORNER=$$corner openroad -no_init -exit scripts/check_clock.tcl \
-	    > $(RESULTS)/check_clock_$$corner.txt 2>&1; status=$$?; \
-	  grep -E "PASS  |FAIL  |check_clock:" $(RESULTS)/check_clock_$$corner.txt; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
-
-check-clock-bad:
-	@TSD_DEF=$(PLACED_DEF) TSD_SPEF=none TSD_CORNER=slow openroad -no_init -exit scripts/check_clock.tcl > $(RESULTS)/check_clock_bad.txt 2>&1; \
-	status=$$?; grep -E "PASS  |FAIL  |check_clock:" $(RESULTS)/check_clock_bad.txt; \
-	if [ $$status -ne 0 ] && grep -q "FAIL  tree" $(RESULTS)/check_clock_bad.txt; then \
-	  echo "check-clock-bad: PASS, the check refused the placed design, which has no clock tree"; \
-	else \
-	  echo "check-clock-bad: FAIL, the check did not refuse the design without a tree"; exit 1; \
-	fi
-
-# Reports on the final layout: SLVT cells by origin, and the spread of the register clock arrivals
-.PHONY: slvt-classes clock-extremes
-slvt-classes:
-	@TSD_DEF=$(FINAL_DEF) TSD_NETLIST=$(RESULTS)/synth.v TSD_PLACED=$$([ -f $(PLACED_DEF) ] && echo $(PLACED_DEF)) \
-	  openroad -no_init -exit scripts/slvt_classes.tcl > $(RESULTS)/slvt_classes.txt 2>&1; status=$$?; \
-	grep -E "^(slvt_classes:|  )" $(RESULTS)/slvt_classes.txt; exit $$status
-
-clock-extremes:
-	@for corner in slow fast; do \
-	  TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_CORNER=$$corner openroad -no_init -exit scripts/clock_extremes.tcl \
-	    > $(RESULTS)/clock_extremes_$$corner.txt 2>&1; status=$$?; \
-	  grep -E "^(clock_extremes:|  )" $(RESULTS)/clock_extremes_$$corner.txt; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
-
+.PHONY: routed-gate routed-gate-bad units units-placed units-grt
 routed-gate:
 	$(PYTHON) scripts/routed_gate.py $(ROUTED_TIMING) $(DRC_REPORTS) \
 	  $$(grep -q "nothing repaired" $(RESULTS)/eco.rpt || echo $(ORFS_WORK)/reports/asap7/tallapoosa_sd/base/5_3_eco_drc.rpt)

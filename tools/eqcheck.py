@@ -9,11 +9,14 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import kit_path
+
 BUDGET_RSS_GB = 16
 
 
 def liberty_files():
-    lib_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    lib_dir = kit_path.platform("eqcheck") / "lib" / "NLDM"
     files = []
     for vt in ("L", "R", "SL"):
         files += [f"{lib_dir}/asap7sc7p5t_AO_{vt}VT_SS_nldm_211120.lib.gz",

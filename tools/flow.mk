@@ -1,4 +1,4 @@
-# Flow targets: synthesis, cell counts, layout through routing, floorplan check
+# Flow targets: synthesis, cell counts, layout through routing, floorplan and layout checks
 
 PYTHON ?= python3
 K ?= 8
@@ -7,7 +7,19 @@ DESIGN_K = 8
 NUM_CORES ?= 4
 FLOW_BUILD ?= build/flow
 RTL_FILES ?= $(shell $(PYTHON) tools/rtl_files.py)
-export FLOW_HOME ?= /opt/orfs/flow
+
+# Kit folder
+# Every layout step and script reads the kit under FLOW_HOME, so make stops here when it is unset or wrong
+# rather than assume an install path. Only help runs without it.
+ifneq ($(filter-out help,$(MAKECMDGOALS)),)
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set (the flow's install folder, which holds platforms/asap7))
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7/.),)
+$(error FLOW_HOME is $(FLOW_HOME), which has no platforms/asap7 folder)
+endif
+endif
+export FLOW_HOME
 
 SYNTH_DIR = $(FLOW_BUILD)/synth/k$(K)
 NETLIST = $(SYNTH_DIR)/tallapoosa_sd.v
@@ -34,7 +46,8 @@ STAMP = $(PYTHON) tools/stamp.py
 # Cells barred in layout: no flop without a scan twin, and no plain flop once the swap is done
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFHQN* DFFASRHQN* DFFL* DHL* DLL*
 
-.PHONY: synth count place place-repair cts grt route final check-floorplan check-floorplan-bad
+.PHONY: synth count place place-repair cts grt route final check-floorplan check-floorplan-bad check-layout slvt-classes \
+  check-clock check-clock-bad clock-extremes
 
 # Synthesis, redone when the RTL, the SDC, the script or K change
 synth:
@@ -123,16 +136,53 @@ final: route
 
 # Floorplan and scan check of the placed design
 check-floorplan:
-	TSD_DEF=$(PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+	TSD_DEF=$(PLACED_DEF) laypnr -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # The same check on a copy with one macro flipped, which must fail
 check-floorplan-bad:
 	@test -f $(PLACED_DEF) || { echo "check-floorplan-bad: no $(PLACED_DEF); run make place"; exit 1; }
 	$(PYTHON) tools/flip_macro.py $(PLACED_DEF) $(RESULTS)/flipped.def
-	@TSD_DEF=$(RESULTS)/flipped.def openroad -no_init -exit scripts/check_floorplan.tcl > $(RESULTS)/flipped_check.txt 2>&1; \
+	@TSD_DEF=$(RESULTS)/flipped.def laypnr -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(RESULTS)/flipped_check.txt 2>&1; \
 	status=$$?; grep -E "PASS  |FAIL  |check_floorplan:" $(RESULTS)/flipped_check.txt; \
 	if [ $$status -ne 0 ] && grep -q "FAIL  macros" $(RESULTS)/flipped_check.txt; then \
 	  echo "check-floorplan-bad: PASS, the check refused the DEF with a flipped macro"; \
 	else \
 	  echo "check-floorplan-bad: FAIL, the check did not fail on the flipped macro"; exit 1; \
 	fi
+
+# The same check on the final DEF, with the SLVT share, supplies and routed nets
+check-layout:
+	TSD_DEF=$(FINAL_DEF) TSD_ROUTED=1 laypnr -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# SLVT cells of the final layout by origin
+slvt-classes:
+	@TSD_DEF=$(FINAL_DEF) TSD_NETLIST=$(RESULTS)/synth.v TSD_PLACED=$$([ -f $(PLACED_DEF) ] && echo $(PLACED_DEF)) \
+	  laypnr -no_init -exit -threads $(NUM_CORES) scripts/slvt_classes.tcl > $(RESULTS)/slvt_classes.txt 2>&1; status=$$?; \
+	grep -E "^(slvt_classes:|  )" $(RESULTS)/slvt_classes.txt; exit $$status
+
+# Skew, insertion delay and macro clock offset of the final layout at both corners
+check-clock:
+	@for corner in slow fast; do \
+	  TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_CORNER=$$corner laypnr -no_init -exit -threads $(NUM_CORES) scripts/check_clock.tcl \
+	    > $(RESULTS)/check_clock_$$corner.txt 2>&1; status=$$?; \
+	  grep -E "PASS  |FAIL  |check_clock:" $(RESULTS)/check_clock_$$corner.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-clock-bad:
+	@TSD_DEF=$(PLACED_DEF) TSD_SPEF=none TSD_CORNER=slow laypnr -no_init -exit -threads $(NUM_CORES) scripts/check_clock.tcl > $(RESULTS)/check_clock_bad.txt 2>&1; \
+	status=$$?; grep -E "PASS  |FAIL  |check_clock:" $(RESULTS)/check_clock_bad.txt; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  tree" $(RESULTS)/check_clock_bad.txt; then \
+	  echo "check-clock-bad: PASS, the check refused the placed design, which has no clock tree"; \
+	else \
+	  echo "check-clock-bad: FAIL, the check did not refuse the design without a tree"; exit 1; \
+	fi
+
+# Spread of the register clock arrivals in the final layout
+clock-extremes:
+	@for corner in slow fast; do \
+	  TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_CORNER=$$corner laypnr -no_init -exit -threads $(NUM_CORES) scripts/clock_extremes.tcl \
+	    > $(RESULTS)/clock_extremes_$$corner.txt 2>&1; status=$$?; \
+	  grep -E "^(clock_extremes:|  )" $(RESULTS)/clock_extremes_$$corner.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done

@@ -10,7 +10,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+sys.path.insert(0, str(ROOT / "scripts"))
+import kit_path
 
 # Stage groups in flow order: their result prefixes and their inputs in the repository
 # A group is redone when the sha256 sums of its inputs differ from its stamp; make gets -o for every
@@ -57,7 +58,7 @@ def digest(paths, text):
 
 
 def make_command(args, variables):
-    command = ["make", "-f", str(FLOW_HOME / "Makefile"), f"DESIGN_CONFIG={ROOT / 'flow/config.mk'}"]
+    command = ["make", "-f", str(kit_path.flow_home("orfs") / "Makefile"), f"DESIGN_CONFIG={ROOT / 'flow/config.mk'}"]
     command += [f"{name}={value}" for name, value in variables.items()]
     return command
 
