@@ -160,7 +160,7 @@ lint:
 	@mkdir -p $(LINT_DIR)
 	@for k in 8 16 24; do \
 	  echo "lint: K=$$k"; \
-	  verilator --lint-only -Wall -DTSD_K=$$k --top-module tallapoosa_sd $(DESIGN_FILES) $(SIM_MODELS) \
+	  verilator --lint-only -Wall -DTSD_K=$$k --top-module tallapoosa_sd tb/models/lint.vlt $(DESIGN_FILES) $(SIM_MODELS) \
 	    > $(LINT_DIR)/k$$k.log 2>&1 || { cat $(LINT_DIR)/k$$k.log; echo "lint: FAIL at K=$$k"; exit 1; }; \
 	done
 	@echo "lint: PASS at K = 8, 16 and 24"

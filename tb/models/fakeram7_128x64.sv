@@ -13,7 +13,7 @@ module fakeram7_128x64 (
   string       switch_seen;
   string       verdict;
   logic        stuck;
-  int          index = -2;
+  int          index;
 
   // follow the fault switch
   always @(posedge clk) begin
@@ -26,10 +26,11 @@ module fakeram7_128x64 (
   assign stuck = verdict == "stuck";
 
   // report the pins to the bench's macro check
+  initial begin
+    index = tsd_fault_pkg::macro_index($sformatf("%m"));
+  end
+
   always @(posedge clk) begin
-    if (index == -2) begin
-      index = tsd_fault_pkg::macro_index($sformatf("%m"));
-    end
     tsd_fault_pkg::record_edge(index, ce_in, we_in, {1'b0, addr_in});
   end
 

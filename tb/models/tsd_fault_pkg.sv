@@ -48,7 +48,7 @@ package tsd_fault_pkg;
         byte character;
         character = name[i + key.len()];
         if (character >= "0" && character <= "9") begin
-          return int'(character - "0");
+          return int'(character) - int'("0");
         end
       end
     end
