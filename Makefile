@@ -442,8 +442,10 @@ endef
 # so they form a group of their own beside the bench checks.
 # The early run times nine mode and corner pairs and then audits three modes, each in a one-thread session of two to
 # five minutes. Four threads finish it in about 16 minutes, inside the layout lane beside it; two took 28 and set CI.
+# The bench group's four-state runs take seconds, so it also builds one of the three fault copies, and the function
+# group, whose mutant run set CI at 32 minutes on two threads (run R24), takes a third.
 CI_DIR = build/ci
-FUNCTION_CORES = 2
+FUNCTION_CORES = 3
 BENCH_CORES = 2
 FAULT_CORES = 2
 EARLY_CORES = 4
@@ -460,9 +462,10 @@ EQUIVALENCE_CORES = $(shell echo $$(( $(NUM_CORES) - $(SCAN_CORES) > 1 ? $(NUM_C
 CI_FINAL_LANES = scan:scan-shift:$(SCAN_CORES) equivalence:equivalence:$(EQUIVALENCE_CORES) checks:ci-final-checks:1
 
 .PHONY: ci-bench ci-faults ci-layout ci-early ci-final ci-final-checks
-ci-bench: lint model kother xcheck drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad
+ci-bench: lint model kother xcheck drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad \
+  enable-check-gate-bad
 
-ci-faults: enable-check-bad enable-check-gate-bad reset-gate-bad
+ci-faults: enable-check-bad reset-gate-bad
 
 ci-layout: place
 	@mkdir -p $(CI_DIR)/layout

@@ -216,5 +216,7 @@ flow) were reviewed in the same way by one reader who had no part in them.
        rules set aside a change that only moves an idle RAM's pins; the
        check covers it in the project's own RTL builds.
      - ``make enable-check-gate-bad``: macro 2's gate held open is caught by
-       ``workload`` (73,520 edges at a low chip enable), in CI's bench
-       group.
+       ``workload`` (73,520 edges at a low chip enable), in CI's fault
+       group. Since release 2.1 the bench's macro pin check, which reads the
+       macro models' pins and so also runs in sign-off's bench, gate-level
+       and mutant runs, counts the same 73,520 edges (run R24).

@@ -45,6 +45,7 @@ R20    ``67afb5a``, K = 8       GDS, sign-off       +16.5 s     0.0        +8.5 
 R21    ``67afb5a``, K = 8       GDS, SIGNOFF OPEN   +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
 R22    ``67afb5a``, K = 8       CI, early run       (R20)       (R20)      (R20)      (R20)     (R20) 117,336      (R20)
 R23    ``67afb5a``, K = 8       release, PASS       +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
+R24    ``67afb5a``, K = 8       bench, mutants      (R20)       (R20)      (R20)      (R20)     (R20) 117,336      (R20)
 =====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -121,3 +122,7 @@ Records
   fix by threads, and CI measured in a fresh clone
 - ``r23_release.rst``: the release run of release 2.0 from a clean checkout,
   with the SLVT share and the clock spread broken down
+- ``r24_prior_port_bench.rst``: the prior port's ordering rules under test
+  (priors sent ahead, deferred writes, skid fills), the checks' bad inputs,
+  sign-off's mutants with the twelve runs, ten seeds, and CI measured in a
+  fresh clone
