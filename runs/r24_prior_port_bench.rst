@@ -97,12 +97,15 @@ Target                      First failure lines
 ``prior-ready-bad``         ``[cycle 243] FAIL prior port: pri_ready is 1 while the skid buffer holds two beats``
 ==========================  =====================================================================================
 
+``make close-children-bad``, now on the ``close_children`` run, failed 16 of
+195 beats from beat 4 on, as before under the ``single`` run.
+
 On the copies of ``enable-check-bad`` and ``enable-check-gate-bad``, run in
 four states by hand, the pin check failed as well: ``FAIL macro pins:
 vector buffer read enables macro 10 outside group 1 of this cycle`` at cycle
 27,934, and 73,520 edges of macro 2 at a low chip enable, the enable check's
 count, with no other pin failure. Both make targets now require the pin
-check's line too.
+check's line too, and both passed so in the CI run below.
 
 Mutants
 -------
@@ -192,7 +195,5 @@ Not run or not checked
 - The long-refusal count rests on the interface's statement that the write
   pipeline refuses a beat for at most two cycles. Only the bound prior port
   check sees the wait's cause.
-- ``close-children-bad`` was not run again; its copy's failure lines predate
-  the ``close_children`` run and name the case as ``short_single``.
 - The regression ran the K = 8 build only; the four-state simulator ran seed
   1 only.
