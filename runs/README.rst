@@ -15,38 +15,39 @@ netlist, from R05 on that of the final layout (sign-off's ``cell_area_um2``,
 which ``scripts/cell_area.py`` gives as well). A record below explains each
 run that decided something.
 
-=====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
-Run    RTL                      Stage reached       WNS (ps)    TNS (ns)   Hold (ps)  Overflow  DRC  Cells        Area (um2)
-=====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
-R01    ``092363f``, K = 16      synthesis           -23 est.    (none)                                249,714      (n/a)
-R01    ``092363f``, K = 8       synthesis           +5 est.     (none)                                124,662      18,800
-R02    ``092363f``, K = 8       placement           -327.7      -491.0                                124,662      18,800
-R02    ``092363f``, K = 8       placement repaired  -48.0       -4.3                                  124,662      18,800
-R03    ``95c97fa``, K = 8       placement           -423.6      (see R03)                             122,913      18,719
-R03    ``95c97fa``, K = 8       placement repaired  +14.5       0.0                                   122,913      18,719
-R04    ``95c97fa``, K = 8       detailed route      +4.1 e      0.0        +2.8 e     68        38   122,913      (n/a)
-R05    ``95c97fa``, K = 8       GDS, sign-off       +13.4 s     0.0        +2.7 s     (n/a)     0    122,913      23,587
-R06    ``95c97fa``, K = 8       GDS                 +4.5 r      0.0        +2.6 r     (n/a)     0    122,913      (n/a)
-R07    ``95c97fa``, K = 8       GDS, sign-off       +16.4 s     0.0        +2.4 s     31        0    122,913      23,078
-R08    ``95c97fa``, K = 8       GDS                 +7.0 r      0.0        +0.3 r     (n/a)     0    122,913      (n/a)
-R09    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
-R10    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +14.9 s     0.0        +6.2 s     20        0    122,913      23,174
-R11    ``95c97fa``, K = 8       GDS, SIGNOFF PASS   +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
-R12    ``95c97fa``, K = 8       release, PASS       +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
-R13    ``95c97fa``, K = 8       ECO, scratch        +10.0 r     0.0        +12.0 r    (n/a)     0    122,913      22,714
-R14    ``95c97fa``, K = 8       bench, power        (R11)       (R11)      (R11)      (R11)     (R11) 122,913      22,500
-R15    ``95c97fa``, K = 8       release, PASS       +9.9 s      0.0        +7.7 s     61        0    122,913      22,500
-R16    ``95c97fa``, K = 8       reports             (R15)       (R15)      (R15)      (R15)     (R15) 122,913      22,500
-R17    ``95c97fa``, K = 8       ECO, scratch        +10.0 r     0.0        +10.1 r    (n/a)     0    122,913      22,502
-R18    ``95c97fa``, K = 8       global route        +1.8 r      0.0        (n/a)      49        (n/a) 122,913      (n/a)
-R18    ``67afb5a``, K = 8       global route        +7.3 r      0.0        (n/a)      8         (n/a) 117,336      (n/a)
-R19    ``67afb5a``, K = 8       clock tree          -1.6 e      (n/a)      (n/a)      (n/a)     (n/a) 117,336      (n/a)
-R20    ``67afb5a``, K = 8       GDS, sign-off       +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
-R21    ``67afb5a``, K = 8       GDS, SIGNOFF OPEN   +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
-R22    ``67afb5a``, K = 8       CI, early run       (R20)       (R20)      (R20)      (R20)     (R20) 117,336      (R20)
-R23    ``67afb5a``, K = 8       release, PASS       +16.5 s     0.0        +8.5 s     16        0    117,336      21,827
-R24    ``67afb5a``, K = 8       bench, mutants      (R20)       (R20)      (R20)      (R20)     (R20) 117,336      (R20)
-=====  =======================  ==================  ==========  =========  =========  ========  ===  ===========  =========
+===  ===================  ==================  ========  =========  =========  ========  =====  =======  ==========
+Run  RTL                  Stage reached       WNS (ps)  TNS (ns)   Hold (ps)  Overflow  DRC    Cells    Area (um2)
+===  ===================  ==================  ========  =========  =========  ========  =====  =======  ==========
+R01  ``092363f``, K = 16  synthesis           -23 est.  (none)                                 249,714  (n/a)
+R01  ``092363f``, K = 8   synthesis           +5 est.   (none)                                 124,662  18,800
+R02  ``092363f``, K = 8   placement           -327.7    -491.0                                 124,662  18,800
+R02  ``092363f``, K = 8   placement repaired  -48.0     -4.3                                   124,662  18,800
+R03  ``95c97fa``, K = 8   placement           -423.6    (see R03)                              122,913  18,719
+R03  ``95c97fa``, K = 8   placement repaired  +14.5     0.0                                    122,913  18,719
+R04  ``95c97fa``, K = 8   detailed route      +4.1 e    0.0        +2.8 e     68        38     122,913  (n/a)
+R05  ``95c97fa``, K = 8   GDS, sign-off       +13.4 s   0.0        +2.7 s     (n/a)     0      122,913  23,587
+R06  ``95c97fa``, K = 8   GDS                 +4.5 r    0.0        +2.6 r     (n/a)     0      122,913  (n/a)
+R07  ``95c97fa``, K = 8   GDS, sign-off       +16.4 s   0.0        +2.4 s     31        0      122,913  23,078
+R08  ``95c97fa``, K = 8   GDS                 +7.0 r    0.0        +0.3 r     (n/a)     0      122,913  (n/a)
+R09  ``95c97fa``, K = 8   GDS, SIGNOFF PASS   +14.9 s   0.0        +6.2 s     20        0      122,913  23,174
+R10  ``95c97fa``, K = 8   GDS, SIGNOFF PASS   +14.9 s   0.0        +6.2 s     20        0      122,913  23,174
+R11  ``95c97fa``, K = 8   GDS, SIGNOFF PASS   +9.9 s    0.0        +7.7 s     61        0      122,913  22,500
+R12  ``95c97fa``, K = 8   release, PASS       +9.9 s    0.0        +7.7 s     61        0      122,913  22,500
+R13  ``95c97fa``, K = 8   ECO, scratch        +10.0 r   0.0        +12.0 r    (n/a)     0      122,913  22,714
+R14  ``95c97fa``, K = 8   bench, power        (R11)     (R11)      (R11)      (R11)     (R11)  122,913  22,500
+R15  ``95c97fa``, K = 8   release, PASS       +9.9 s    0.0        +7.7 s     61        0      122,913  22,500
+R16  ``95c97fa``, K = 8   reports             (R15)     (R15)      (R15)      (R15)     (R15)  122,913  22,500
+R17  ``95c97fa``, K = 8   ECO, scratch        +10.0 r   0.0        +10.1 r    (n/a)     0      122,913  22,502
+R18  ``95c97fa``, K = 8   global route        +1.8 r    0.0        (n/a)      49        (n/a)  122,913  (n/a)
+R18  ``67afb5a``, K = 8   global route        +7.3 r    0.0        (n/a)      8         (n/a)  117,336  (n/a)
+R19  ``67afb5a``, K = 8   clock tree          -1.6 e    (n/a)      (n/a)      (n/a)     (n/a)  117,336  (n/a)
+R20  ``67afb5a``, K = 8   GDS, sign-off       +16.5 s   0.0        +8.5 s     16        0      117,336  21,827
+R21  ``67afb5a``, K = 8   GDS, SIGNOFF OPEN   +16.5 s   0.0        +8.5 s     16        0      117,336  21,827
+R22  ``67afb5a``, K = 8   CI, early run       (R20)     (R20)      (R20)      (R20)     (R20)  117,336  (R20)
+R23  ``67afb5a``, K = 8   release, PASS       +16.5 s   0.0        +8.5 s     16        0      117,336  21,827
+R24  ``67afb5a``, K = 8   bench, mutants      (R20)     (R20)      (R20)      (R20)     (R20)  117,336  (R20)
+R25  ``67afb5a``, K = 8   release, PASS       +16.5 s   0.0        +8.5 s     16        0      117,336  21,827
+===  ===================  ==================  ========  =========  =========  ========  =====  =======  ==========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
 Up to R03 this column gave synthesis's own area report, 40,127 and
@@ -126,3 +127,5 @@ Records
   (priors sent ahead, deferred writes, skid fills), the checks' bad inputs,
   sign-off's mutants with the twelve runs, ten seeds, and CI measured in a
   fresh clone
+- ``r25_release.rst``: the release run of release 2.1 from a clean checkout,
+  and CI with its threads moved
