@@ -402,8 +402,9 @@ BIST
 The BIST controller runs March C- on all 34 SRAM macros in parallel, once on a
 solid background and once on a checkerboard.
 
-#. Set ``bist_mode`` high with the block idle. From then on ``qr_ready``,
-   ``pri_ready`` and ``llr_valid`` are low, and any traffic in flight is lost.
+#. Set ``bist_mode`` high with the block idle. The functional ports stop as
+   the interface description gives (section BIST), and any traffic in flight
+   is lost.
 #. Raise ``bist_start`` and hold it high for at least three cycles. It passes a
    two-flop synchronizer, so the run starts two or three cycles after the edge.
 #. Wait for ``bist_done``. It stays high until the next start or reset.

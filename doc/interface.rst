@@ -102,10 +102,12 @@ kept per window and reported in every pass header of that window.
 =====================  =========================================================
 Beat                   Action
 =====================  =========================================================
-start                  Closes the open window (see below). Waits, with
-                       ``qr_ready`` low, until a bank is free. Opens a window
-                       in that bank with the next configuration and takes the
-                       beat as the first R half of group 0.
+start                  Closes the open window (see below). Waits until a bank
+                       is free. The port takes the start and one more beat,
+                       and ``qr_ready`` then stays low until a bank is free.
+                       Opens a window in that bank with the next
+                       configuration and takes the beat as the first R half
+                       of group 0.
 R first half           If no window is open, dropped (orphan). If the window's
                        vector count v is not a multiple of 8, dropped (frame).
                        Otherwise held as the first half of group v / 8. A
@@ -117,10 +119,14 @@ R second half          If no window is open, dropped (orphan). Without a held
 vector                 If no window is open, dropped (orphan, or long if the
                        window before it closed at its length). If group v / 8
                        has no R, dropped (frame). Otherwise written as vector
-                       v. A first half that is held is discarded (frame).
+                       v. Written or dropped, a vector discards a first half
+                       that is held (frame).
 configuration          Taken as above. It does not disturb the open window.
 other type             Dropped (frame if a window is open, else orphan).
 =====================  =========================================================
+
+While a bank is free the port takes a beat every cycle, but for one cycle
+after a start that closes a window.
 
 A window closes when its vector count reaches its length L, or at the next
 start. A start that closes a window holding fewer than L vectors sets its
@@ -150,7 +156,7 @@ pass p. ``pri_first`` marks the beat for vector 0.
 
 The block takes priors for one target pass at a time: the earliest pass, in
 issue order, that needs priors (pass 2 or 3), whose producing pass has started
-and whose priors are not all written. For that target the block expects beats
+and whose priors are not all taken. For that target the block expects beats
 for vectors 0 to n-1 in order.
 
 ============================================  ==================================
@@ -163,6 +169,7 @@ tag equal to the target's, later beat         taken as the next vector if
                                               ``pri_first`` is low; a beat
                                               with ``pri_first`` high is
                                               discarded
+tag of a pass whose priors are all taken      discarded
 any other tag, or no target                   discarded
 ============================================  ==================================
 
@@ -181,11 +188,12 @@ buffer, and a beat that arrives behind it fills the skid entry, so
 ``pri_ready`` falls. Every beat taken is written exactly once, in the order
 taken.
 
-The port takes at most two beats in any three cycles, because a beat waits
-while the write pipeline holds two priors. That is more than the one prior
-in eight cycles that the passes use. In a longer run of beats sent back to
-back, ``pri_ready`` falls for one cycle at a time (the bench's
-``backpressure`` run shows it).
+After a pause the port can take four beats back to back, because the skid
+buffer and the write pipeline hold two beats each. In a longer run it takes
+two beats in three cycles, which is more than the one prior in eight cycles
+that the passes use. ``pri_ready`` then falls for one cycle at a time, or
+two where a pass read defers a write (the bench's ``backpressure`` run shows
+it).
 
 Window numbers count modulo 4, so a tag repeats four windows later. A prior
 that the decoder returns more than three windows late can therefore match a
@@ -230,9 +238,12 @@ Throughput
 ~~~~~~~~~~
 
 With data, priors and credits there, the block delivers one LLR beat every
-eight cycles, across pass and window boundaries. While a window's passes run,
-the next window loads into the other bank, so its first vector can issue in
-the slot after the last vector of the window before. The bench figure
+eight cycles, across pass and window boundaries. Passes of fewer than five
+vectors, which only windows closed short have, can leave gaps, because issue
+waits for room in the header queue (specification, section Latency and the
+output queue). While a window's passes run, the next window loads into the
+other bank, so its first vector can issue in the slot after the last vector
+of the window before. The bench figure
 ``cycles_per_vector`` is measured over three back-to-back 1,024-vector windows
 of three passes each, each with its own configuration, from the first
 accepted LLR data beat to the last, divided by the number of data beats less
@@ -253,6 +264,10 @@ internal reset active          ``qr_ready``, ``pri_ready``, ``llr_valid`` and
                                ``bist_done`` are low and ``bist_fail`` is zero
 between ``rst_n`` falling and  beats may still be taken; they are lost
 the internal reset
+ready outputs after reset      ``qr_ready`` and ``pri_ready`` rise on the
+                               first edge after the internal reset ends, at
+                               most five cycles after ``rst_n`` rises, unless
+                               ``bist_mode`` is high
 first cycle with ready high    a beat is taken normally; no window is open
 after reset                    and the next configuration is the default
 window number                  restarts at 0
@@ -278,11 +293,13 @@ Macro index   Instance
 22 to 33      ``u_prior_buffer`` row r, word w: 22 + 3r + w
 ============  ===================================================
 
-While ``bist_mode`` is high the functional ports are idle: ``qr_ready``,
-``pri_ready`` and ``llr_valid`` are low. A ``bist_start`` edge while a run is
-going on is ignored, and so is one while ``bist_mode`` is low. If traffic was
-in flight when ``bist_mode`` rose, it is lost. After BIST the memory contents
-are undefined, and you must reset the block before functional use.
+``qr_ready``, ``pri_ready`` and ``llr_valid`` are low from the first clock
+edge after ``bist_mode`` rises, and a beat that the block takes at that edge
+is lost. A ``bist_start`` edge while a run is going on is ignored, and so is
+one while ``bist_mode`` is low. If traffic was in flight when ``bist_mode``
+rose, it is lost. After a BIST run the memory contents are undefined, and you
+must reset the block before functional use. ``bist_mode`` raised and lowered
+with the block idle and no run leaves the block as it was.
 
 ``bist_start`` passes a two-flop synchronizer, so a run starts two or three
 cycles after the edge. Hold ``bist_start`` high for at least three cycles.
@@ -304,7 +321,8 @@ Where requests meet
 Case                                            Outcome
 ==============================================  ==================================
 prior write and pass read on one prior macro    read first, write one cycle later
-window start while both banks are busy          ``qr_ready`` low until a bank is free
+window start while both banks are busy          start and one more beat taken, then
+                                                ``qr_ready`` low until a bank is free
 second configuration while one is pending       the later one replaces it
 configuration between reset and first start     taken, in force for window 0
 prior beat with the wrong tag                   discarded

@@ -396,8 +396,9 @@ decision to the credit's return. An issue spends one credit, and a vector is
 issued only with a credit in hand, so backpressure never drops a vector.
 
 A small header queue beside the output queue holds the header of each pass in
-flight. It is four deep, and issue of a pass's first vector stalls while it is
-full.
+flight until it moves to the output register. It is four deep besides the
+header in the output register, so at most five passes are in flight, and
+issue of a pass's first vector stalls while it is full.
 
 Reset
 ~~~~~
@@ -486,14 +487,14 @@ room for that offset.
 
 Every flop is a scan flop. The 24 chains are stitched by place after global
 placement, and stitched again by clock leaf and place once the tree is
-built: the leaves are cut into 24 runs by x with exact lengths (1,325 or
-1,326 flops), and each run goes north along its west half and back south
-along its east half, with each leaf's flops together, so both ends of every
-chain lie near the south edge. A shift hop between two leaves sees their
-skew, and a hop inside one leaf does not, so this order keeps the hold
-buffers off the shift paths (run R11: 945 on shift hops, against 11,536 when
-the chains followed placement alone). No chain ends on a synchronizer's
-first stage.
+built: the leaves are cut into 24 runs by x whose lengths differ by at most
+one flop (Tallapoosa-SD integration, section Scan, gives them), and each run
+goes north along its west half and back south along its east half, with each
+leaf's flops together, so both ends of every chain lie near the south edge.
+A shift hop between two leaves sees their skew, and a hop inside one leaf
+does not, so this order keeps the hold buffers off the shift paths (run
+R11: 945 on shift hops, against 11,536 when the chains followed placement
+alone). No chain ends on a synchronizer's first stage.
 
 Where the units sit
 ~~~~~~~~~~~~~~~~~~~
