@@ -68,7 +68,7 @@ define poppy_bench_bad
   fi
 endef
 
-.PHONY: drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad
+.PHONY: drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad bist-start-held-bad shift-entry-bad
 drive-bad:
 	$(call poppy_bench_bad,drive-bad,+test=windows +drive_ns=0.1785,FAIL drive: a stream input changed 0.179 ns after the rising edge)
 
@@ -78,25 +78,35 @@ skid-fill-bad:
 prior-ahead-bad:
 	$(call poppy_bench_bad,prior-ahead-bad,+test=prior_ahead +prior_return=after,prior port check: FAIL$(COMMA) this run must hold a beat for the producing pass's read)
 
-# prior_ahead in four states on a patched copy, which must fail on the named check
-# Given as name, patch and the failure line that must appear.
+# A run in four states on a patched copy, which must fail on the named check
+# Given as name, patch, run and the failure line that must appear. The run fails when it ends in BENCH FAIL or
+# poppy exits with an error, as it does on a failed assertion.
 define poppy_patch_bad
 @rm -rf $(XCHECK_DIR)/$(1) && mkdir -p $(XCHECK_DIR)/$(1)
 @cp -r rtl tb tests $(XCHECK_DIR)/$(1)/
 @cd $(XCHECK_DIR)/$(1) && patch -s -p1 < $(CURDIR)/tests/faults/$(2)
-@echo "$(1): four-state run prior_ahead on the copy patched with $(2)"
+@echo "$(1): four-state run $(3) on the copy patched with $(2)"
 @cd $(XCHECK_DIR)/$(1) && poppy sim -f tb/tallapoosa_sd_tb.f tb/models/ICGx1_ASAP7_75t_R.sv --top tallapoosa_sd_tb \
-  +test=prior_ahead > prior_ahead.log 2>&1; \
-  grep -m 3 "FAIL" prior_ahead.log; \
-  if [ "$$(tail -1 prior_ahead.log)" = "BENCH FAIL" ] && grep -q "$(3)" prior_ahead.log; then \
-    echo "$(1): PASS, prior_ahead failed on the check"; \
+  +test=$(3) > $(3).log 2>&1; status=$$?; \
+  grep -m 3 -E "FAIL|ERROR" $(3).log; \
+  echo "$(1): exit $$status, last line: $$(tail -1 $(3).log)"; \
+  if { [ $$status -ne 0 ] || [ "$$(tail -1 $(3).log)" = "BENCH FAIL" ]; } && grep -q "$(4)" $(3).log; then \
+    echo "$(1): PASS, $(3) failed on the check"; \
   else \
-    echo "$(1): FAIL, prior_ahead did not end in BENCH FAIL with the line '$(3)'"; exit 1; \
+    echo "$(1): FAIL, $(3) did not fail with the line '$(4)'"; exit 1; \
   fi
 endef
 
 prior-order-bad:
-	$(call poppy_patch_bad,prior_order_bad,prior_write_first.patch,FAIL prior read: the write of vector)
+	$(call poppy_patch_bad,prior_order_bad,prior_write_first.patch,prior_ahead,FAIL prior read: the write of vector)
 
 prior-ready-bad:
-	$(call poppy_patch_bad,prior_ready_bad,prior_ready_two_held.patch,FAIL prior port: pri_ready is 1 while the skid buffer holds two beats)
+	$(call poppy_patch_bad,prior_ready_bad,prior_ready_two_held.patch,prior_ahead,FAIL prior port: pri_ready is 1 while the skid buffer holds two beats)
+
+# bist_start_held on a controller that clears start_seen in reset, so a start held across the reset starts a run
+bist-start-held-bad:
+	$(call poppy_patch_bad,bist_start_held_bad,start_seen_reset.patch,bist_start_held,FAIL bist_start_held: bist_done 1)
+
+# shift_entry on an output queue whose assertions only a reset turns off, so that one fires in shift
+shift-entry-bad:
+	$(call poppy_patch_bad,shift_entry_bad,queue_checks_in_shift.patch,shift_entry,ERROR: rtl/tsd_output_queue.sv:[0-9]*: \[ProcAssertFail\])
