@@ -47,7 +47,7 @@ STAMP = $(PYTHON) tools/stamp.py
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFHQN* DFFASRHQN* DFFL* DHL* DLL*
 
 .PHONY: synth count place place-repair cts grt route final check-floorplan check-floorplan-bad check-layout slvt-classes \
-  check-clock check-clock-bad clock-extremes
+  check-clock check-clock-bad clock-extremes macro-checks macro-checks-bad
 
 # Synthesis, redone when the RTL, the SDC, the script or K change
 synth:
@@ -186,3 +186,50 @@ clock-extremes:
 	  grep -E "^(clock_extremes:|  )" $(RESULTS)/clock_extremes_$$corner.txt; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Setup and hold at the SRAM inputs of the final layout, with their derated checks, in every mode at both corners
+MACRO_CHECKS_DIR = $(RESULTS)/macro_checks
+MACRO_CHECKS_BAD_DIR = $(RESULTS)/macro_checks_bad
+
+# Run the sessions one mode and corner at a time into folder $(1), with the constraints of folder $(2)
+# A session passes only with status 0 and its own PASS line, so that a crash or a cut log fails it.
+define macro_sessions
+failed=""; for mode in func bist shift; do \
+  for corner in slow fast; do \
+    log=$(1)/$${mode}_$$corner.txt; start=$$(date +%s); \
+    TSD_DEF=$(FINAL_DEF) TSD_SPEF=$(ROUTED_SPEF) TSD_MODE=$$mode TSD_CORNER=$$corner TSD_CONSTRAINTS=$(2) \
+      TSD_PATHS=$(1)/paths_$${mode}_$$corner.txt laypnr -no_init -exit -threads $(NUM_CORES) scripts/macro_checks.tcl > $$log 2>&1; \
+    status=$$?; grep -E "PASS  |FAIL  |macro_checks:" $$log || tail -5 $$log; \
+    echo "macro_checks: $$mode $$corner took $$(( $$(date +%s) - start )) s"; \
+    [ $$status -eq 0 ] && grep -q "^macro_checks: PASS" $$log || failed="$$failed $$mode/$$corner"; \
+  done; \
+done
+endef
+
+macro-checks:
+	@for file in $(FINAL_DEF) $(ROUTED_SPEF); do [ -f $$file ] || { echo "macro-checks: FAIL, no $$file; run make final"; exit 1; }; done
+	@rm -rf $(MACRO_CHECKS_DIR) && mkdir -p $(MACRO_CHECKS_DIR)
+	@$(call macro_sessions,$(MACRO_CHECKS_DIR),constraints); \
+	if [ -n "$$failed" ]; then echo "macro-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "macro-checks: PASS, func, bist and shift at the slow and fast corners"
+
+# The same on a copy of the constraints without the macros' check derates, which must fail on the check values alone
+macro-checks-bad:
+	@for file in $(FINAL_DEF) $(ROUTED_SPEF); do [ -f $$file ] || { echo "macro-checks-bad: FAIL, no $$file; run make final"; exit 1; }; done
+	@rm -rf $(MACRO_CHECKS_BAD_DIR) && mkdir -p $(MACRO_CHECKS_BAD_DIR)/constraints
+	@cp constraints/*.sdc $(MACRO_CHECKS_BAD_DIR)/constraints/
+	@sed -i '/set_timing_derate .*-cell_check/d' $(MACRO_CHECKS_BAD_DIR)/constraints/common.sdc
+	@removed=$$(diff constraints/common.sdc $(MACRO_CHECKS_BAD_DIR)/constraints/common.sdc | grep -c "^< "); \
+	if [ $$removed -ne 2 ]; then echo "macro-checks-bad: FAIL, $$removed check derate lines removed from the copy, 2 expected"; exit 1; fi
+	@$(call macro_sessions,$(MACRO_CHECKS_BAD_DIR),$(MACRO_CHECKS_BAD_DIR)/constraints); \
+	missed=""; for mode in func bist shift; do for corner in slow fast; do \
+	  log=$(MACRO_CHECKS_BAD_DIR)/$${mode}_$$corner.txt; \
+	  grep -q "^macro_checks: FAIL" $$log && grep -q "FAIL  fakeram_256x64 checks .*setup [0-9.]* ps, Liberty [0-9.]* ps, ratio 1.000; hold [0-9.]* ps, Liberty [0-9.]* ps, ratio 1.000" $$log \
+	    && grep -q "FAIL  fakeram7_128x64 checks .*setup [0-9.]* ps, Liberty [0-9.]* ps, ratio 1.000; hold [0-9.]* ps, Liberty [0-9.]* ps, ratio 1.000" $$log \
+	    || missed="$$missed $$mode/$$corner"; \
+	done; done; \
+	if [ -z "$$missed" ]; then \
+	  echo "macro-checks-bad: PASS, every mode and corner failed on the check values of both macro types without the check derates"; \
+	else \
+	  echo "macro-checks-bad: FAIL, no check value failure in$$missed"; exit 1; \
+	fi
