@@ -373,6 +373,7 @@ module tallapoosa_sd
     ) u_stage (
       .clk           (clk),
       .rst_n         (stage_rst_n),
+      .test_mode     (test_mode),
       .scan_en       (scan_en),
       .in_valid      (in_valid),
       .in_list_valid (in_list_valid),
@@ -391,6 +392,7 @@ module tallapoosa_sd
   tsd_llr_unit u_llr_unit (
     .clk          (clk),
     .rst_n        (stage_rst_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .in_valid     (stage[7].out_valid),
     .in_list_valid(stage[7].out_list_valid),
@@ -407,6 +409,7 @@ module tallapoosa_sd
   tsd_output_queue u_output_queue (
     .clk          (clk),
     .rst_n        (output_rst_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .bist_mode    (bist_mode),
     .header_push  (header_push),

@@ -65,17 +65,16 @@ module tsd_bist_ctrl (
   assign test_end = element_end & (element == 3'd5) & checkerboard;
 
   // sequence the run
+  // start_seen follows the start in reset as well, so that a start held high
+  // across a reset is not taken for a rising edge.
   always_ff @(posedge clk) begin
+    start_seen <= start;
     if (!rst_n) begin
-      start_seen <= 1'b0;
       running <= 1'b0;
-    end else begin
-      start_seen <= start;
-      if (start_edge) begin
-        running <= 1'b1;
-      end else if (!bist_mode || test_end) begin
-        running <= 1'b0;
-      end
+    end else if (start_edge) begin
+      running <= 1'b1;
+    end else if (!bist_mode || test_end) begin
+      running <= 1'b0;
     end
   end
 

@@ -8,6 +8,7 @@ module tsd_level_stage
 ) (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  input  logic                                        test_mode,
   input  logic                                        scan_en,
 
   // parent list and payload, valid in the in_valid cycle only
@@ -158,7 +159,7 @@ module tsd_level_stage
       assign parent_score[p] = in_list_score[p];
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
       in_list_valid == K'(1) && in_list_score == {{(K-1)*SCORE_W{1'b1}}, {SCORE_W{1'b0}}});
   end else begin : held_parents
     always_ff @(posedge capture_clk) begin
@@ -375,11 +376,11 @@ module tsd_level_stage
 
   // check the slot timing
   // A vector that enters off the slot of one still held would share lanes.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
     !(in_valid && held != 2'b00) || phase == 3'd0);
 
   // verilator lint_off TICKCOUNT
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
     !out_valid || $past(in_valid, STAGE_LATENCY));
   // verilator lint_on TICKCOUNT
 

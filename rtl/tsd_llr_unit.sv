@@ -6,6 +6,7 @@ module tsd_llr_unit
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic                          scan_en,
 
   // final list and payload, valid in the in_valid cycle only
@@ -147,7 +148,7 @@ module tsd_llr_unit
   end
 
   // check the latency
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
     !out_valid || $past(in_valid, LLR_LATENCY));
 
 endmodule

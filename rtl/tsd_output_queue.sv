@@ -6,6 +6,7 @@ module tsd_output_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  scan_en,
   input  logic                  bist_mode,
 
@@ -230,11 +231,12 @@ module tsd_output_queue
 
   // check the credits and the pass order
   // The checks stay off until the reset has reached this region, since the
-  // flops are unknown before that.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // flops are unknown before that, and in the scan modes, where they hold
+  // scan data.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
     !(write_valid && data_count == OUTPUT_COUNT_W'(OUTPUT_DEPTH)));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
     !send_data || head_first == first_due);
 
 endmodule

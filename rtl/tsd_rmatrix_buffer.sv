@@ -91,7 +91,7 @@ module tsd_rmatrix_buffer
 
   // check port use
   // Both ports on one bank in one cycle would let the write take the macros.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
     !(wr_en && rd_en && wr_bank == rd_bank));
 
 endmodule

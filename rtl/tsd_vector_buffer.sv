@@ -111,7 +111,7 @@ module tsd_vector_buffer
 
   // check port use
   // Both ports on one row in one cycle would let the write take the macro.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
     !(wr_en && rd_en && wr_bank == rd_bank && wr_vector[9:8] == rd_vector[9:8]));
 
 endmodule
