@@ -27,13 +27,15 @@ help:
 	@echo "make units-grt          the same on the globally routed design (make grt), with its routes"
 	@echo "make check-floorplan-bad  the same check on a DEF with a flipped macro, which must fail"
 	@echo "make lint               lint of the RTL at K = 8, 16 and 24"
-	@echo "make bench              the bench's twelve runs in Verilator"
-	@echo "make regression         the twelve runs over ten seeds, SEEDS=\"1 2 ...\" to choose them"
+	@echo "make bench              the bench's fourteen runs in Verilator"
+	@echo "make regression         the fourteen runs over ten seeds, SEEDS=\"1 2 ...\" to choose them"
 	@echo "make drive-bad          windows driven a quarter period after the edge, which must fail"
 	@echo "make skid-fill-bad      backpressure with prior beats eight cycles apart, whose skid entry never fills, which must fail"
 	@echo "make prior-ahead-bad    prior_ahead with priors returned after their LLR beats, which must fail"
 	@echo "make prior-order-bad    prior_ahead on a prior buffer that writes before a read of the row, which must fail"
 	@echo "make prior-ready-bad    prior_ahead on a prior port whose ready stays high with two beats held, which must fail"
+	@echo "make bist-start-held-bad  bist_start_held on a BIST controller that clears start_seen in reset, which must fail"
+	@echo "make shift-entry-bad    shift_entry on an output queue whose assertions stay on in shift, which must fail"
 	@echo "make kother             the bench at K = 16 and K = 24 against their cases"
 	@echo "make close-children-bad close_children on a child sorter that names one child wrong, which must fail"
 	@echo "make enable-check-bad   the bench on a vector buffer with an extra read enable, which must fail"
@@ -169,7 +171,7 @@ lint:
 COMMA := ,
 BENCH_DIR = build/bench
 BENCH_RUNS = workload windows framing saturate single reset_traffic reset_repeat backpressure bist_pass bist_fail \
-  close_children prior_ahead
+  close_children prior_ahead bist_start_held shift_entry
 BENCH_CHECKS = 4
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -j $(NUM_CORES) -f tb/tallapoosa_sd_tb.f tb/models/ICGx1_ASAP7_75t_R.sv \
   --top-module tallapoosa_sd_tb
@@ -181,6 +183,23 @@ bench-build:
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building at K=8"
 	@$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/k8 -o sim > $(BENCH_DIR)/k8.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k8.build.log; exit 1; }
+
+# The legal K values that the design does not use run a short case of their own, and the runs of the BIST start
+# and the shift entry, whose faults showed at every K
+KOTHER_RUNS = bist_start_held shift_entry
+kother:
+	@mkdir -p $(BENCH_DIR)
+	@for k in 16 24; do \
+	  echo "kother: building at K=$$k"; \
+	  $(VERILATOR_BENCH) $(QUICK_BUILD) -DTSD_K=$$k -Mdir $(BENCH_DIR)/k$$k -o sim > $(BENCH_DIR)/k$$k.build.log 2>&1 \
+	    || { tail -20 $(BENCH_DIR)/k$$k.build.log; exit 1; }; \
+	  for run in kother $(KOTHER_RUNS); do \
+	    $(BENCH_DIR)/k$$k/sim +verilator+quiet +test=$$run +case=k$$k > $(BENCH_DIR)/$${run}_k$$k.log 2>&1; \
+	    result=$$(grep -E "^BENCH (PASS|FAIL)$$" $(BENCH_DIR)/$${run}_k$$k.log | tail -1); \
+	    echo "kother: K=$$k $$run: $${result:-no verdict}"; \
+	    [ "$$result" = "BENCH PASS" ] || exit 1; \
+	  done; \
+	done
 
 # Every run must also show the checks bound into the RTL attached
 bench: bench-build
@@ -347,7 +366,7 @@ early-placed:
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full
 	$(MAKE) --no-print-directory -j $(words $(READBACK_FLAT)) $(READBACK_FLAT)
-	$(MAKE) --no-print-directory xcheck check-layout check-clock routed-gate equivalence scan-shift handoff-check bench
+	$(MAKE) --no-print-directory xcheck check-layout check-clock macro-checks routed-gate equivalence scan-shift handoff-check bench
 
 tools-check:
 	@$(PYTHON) tools/check_tools.py
@@ -463,7 +482,7 @@ CI_FINAL_LANES = scan:scan-shift:$(SCAN_CORES) equivalence:equivalence:$(EQUIVAL
 
 .PHONY: ci-bench ci-faults ci-layout ci-early ci-final ci-final-checks
 ci-bench: lint model kother xcheck drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad \
-  enable-check-gate-bad
+  bist-start-held-bad shift-entry-bad enable-check-gate-bad
 
 ci-faults: enable-check-bad reset-gate-bad
 
@@ -479,7 +498,7 @@ ci-final: final
 	@echo "ci-final: $(CI_FINAL_LANES) (name:target:threads) side by side, logs in $(CI_DIR)/final"
 	@+$(call run_side_by_side,$(CI_FINAL_LANES),$(CI_DIR)/final,ci-final)
 
-ci-final-checks: check-layout routed-gate routed-gate-bad check-clock
+ci-final-checks: check-layout routed-gate routed-gate-bad check-clock macro-checks macro-checks-bad
 
 ci: tools-check
 	@mkdir -p $(CI_DIR)

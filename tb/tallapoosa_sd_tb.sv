@@ -16,6 +16,7 @@ module tallapoosa_sd_tb;
   localparam int RESET_MIN = 4;
   localparam longint BIST_OPERATIONS = 5120;
   localparam longint BIST_LIMIT = 20000;
+  localparam real SHIFT_PERIOD_NS = 5.0;
   localparam real VECTOR_CYCLES_LIMIT = 8.0;
 
   // bench timing
@@ -23,10 +24,16 @@ module tallapoosa_sd_tb;
   localparam int TAIL_CYCLES = 400;
   localparam int MODE_SETTLE = 4;
   localparam int BIST_HOLD = 5;
+  localparam int BIST_HOLD_MIN = 3;
   localparam int FAILURES_SHOWN = 20;
   localparam int PRIOR_DELAY = 40;
   localparam int WORKLOAD_TAIL = 16;
   localparam int WINDOWS_SHOWN = 16;
+  localparam int HELD_START_WATCH = 6000;
+
+  // The first LLR of a pass enters the output queue 139 cycles after its
+  // header has been taken at once, so shift starts five cycles before that.
+  localparam int SHIFT_ENTRY = 134;
 
   // The write pipeline refuses a beat for one cycle, two with a deferred
   // write, so a longer refusal can only be a wait for the producing read.
@@ -89,6 +96,8 @@ module tallapoosa_sd_tb;
   string       other_case;
   int unsigned seed;
   real         period_ns;
+  real         clock_period;
+  bit          clock_running;
   real         input_delay;
   real         drive_point;
   longint      watchdog_cycles;
@@ -181,6 +190,7 @@ module tallapoosa_sd_tb;
   int          low_edges;
   int          high_edges;
   bit          reset_seen;
+  bit          scan_state;
   int          mode_edges;
   int unsigned test_random;
 
@@ -210,8 +220,22 @@ module tallapoosa_sd_tb;
     drive_point = period_ns / 8.0;
     input_delay = drive_point;
     void'($value$plusargs("drive_ns=%f", input_delay));
+    clock_period = period_ns;
+    clock_running = 1'b1;
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+
+    // The clock stops low while clock_running is 0 and then restarts at
+    // clock_period, half a period after it is set.
+    forever begin
+      #(clock_period / 2.0);
+      if (clk) begin
+        clk = 1'b0;
+      end else if (clock_running) begin
+        clk = 1'b1;
+      end else begin
+        wait (clock_running);
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -224,9 +248,11 @@ module tallapoosa_sd_tb;
   // Hold the drive to an eighth of a period after the rising edge
   // Every change of a driven stream input must come at that point, so a
   // drive moved onto the edge, where it races with the block's flops, fails.
+  // Changes made while the clock is stopped for a mode change follow no edge
+  // and are not checked.
   always @(qr_valid or qr_data or pri_valid or pri_data or pri_first or pri_tag or llr_ready) begin
     realtime offset;
-    if (rise_seen) begin
+    if (rise_seen && clock_running) begin
       offset = $realtime - last_rise;
       drive_changes = drive_changes + 1;
       if (offset < drive_point - 0.001 || offset > drive_point + 0.001) begin
@@ -240,9 +266,11 @@ module tallapoosa_sd_tb;
   end
 
   // protocol checks on the three streams
+  // The block holds scan data from shift entry until a reset has acted, and
+  // the hold rule is off for that time.
   tsd_stream_monitor #(.WIDTH(128), .NAME("qr")) qr_monitor (
     .clk        (clk),
-    .enable     (rst_n),
+    .enable     (rst_n & ~scan_state),
     .valid      (qr_valid),
     .ready      (qr_ready),
     .payload    (qr_data),
@@ -251,7 +279,7 @@ module tallapoosa_sd_tb;
 
   tsd_stream_monitor #(.WIDTH(201), .NAME("pri")) pri_monitor (
     .clk        (clk),
-    .enable     (rst_n),
+    .enable     (rst_n & ~scan_state),
     .valid      (pri_valid),
     .ready      (pri_ready),
     .payload    ({pri_first, pri_tag, pri_data}),
@@ -260,7 +288,7 @@ module tallapoosa_sd_tb;
 
   tsd_stream_monitor #(.WIDTH(194), .NAME("llr")) llr_monitor (
     .clk        (clk),
-    .enable     (rst_n),
+    .enable     (rst_n & ~scan_state),
     .valid      (llr_valid),
     .ready      (llr_ready),
     .payload    ({llr_echo, llr_last, llr_data}),
@@ -550,9 +578,11 @@ module tallapoosa_sd_tb;
   // until the next edge the ready, valid and BIST outputs must be low.
   // reset_seen is set with a nonblocking assignment, so the LLR process of
   // the same edge reads the value of the edge before, whatever the order.
+  // The same reset ends the scan state.
   always @(posedge clk) begin
     if (low_edges >= RESET_MIN) begin
       reset_seen <= 1'b1;
+      scan_state <= 1'b0;
       if (qr_ready !== 1'b0 || pri_ready !== 1'b0 || llr_valid !== 1'b0 || bist_done !== 1'b0 ||
           bist_fail !== '0) begin
         fail($sformatf("internal reset: qr_ready %b pri_ready %b llr_valid %b bist_done %b bist_fail %h",
@@ -931,12 +961,6 @@ module tallapoosa_sd_tb;
 
   // Run BIST with a start edge while bist_mode is low and one while it runs
   task automatic run_bist(logic [MACROS-1:0] expected_fail);
-    longint first_edge;
-    longint second_edge;
-    longint done_cycle;
-    longint bist_cycles;
-    bit     second_sent;
-
     // a start while bist_mode is low is ignored
     note("bist_start pulse with bist_mode low");
     bist_start = 1'b1;
@@ -947,13 +971,25 @@ module tallapoosa_sd_tb;
       fail("bist_done rose after a start with bist_mode low");
     end
 
-    // the run
     bist_mode = 1'b1;
     cycles(8);
-    note("bist_start raised with bist_mode high");
+    bist_run(expected_fail, BIST_HOLD);
+  endtask
+
+  // Start BIST with a pulse of the given cycles, check the run, then reset
+  // bist_mode must be high and bist_start low. A second start edge during
+  // the run must be ignored.
+  task automatic bist_run(logic [MACROS-1:0] expected_fail, int hold);
+    longint first_edge;
+    longint second_edge;
+    longint done_cycle;
+    longint bist_cycles;
+    bit     second_sent;
+
+    note($sformatf("bist_start raised with bist_mode high for %0d cycles", hold));
     first_edge = cycle;
     bist_start = 1'b1;
-    cycles(BIST_HOLD);
+    cycles(hold);
     bist_start = 1'b0;
     second_sent = 1'b0;
     second_edge = 0;
@@ -1032,6 +1068,115 @@ module tallapoosa_sd_tb;
     run_bist(expected_fail);
   endtask
 
+  // test bist_start_held: a reset with bist_start held high starts no run
+  task automatic test_bist_start_held();
+    int wait_cycles;
+    int reset_cycles;
+    int watched;
+    power_up(10);
+    cycles(10);
+
+    // start a run and hold bist_start high
+    bist_mode = 1'b1;
+    cycles(8);
+    wait_cycles = draw(test_random, 10, 3000);
+    reset_cycles = draw(test_random, 4, 8);
+    note($sformatf("bist_start raised with bist_mode high and held, reset after %0d cycles", wait_cycles));
+    bist_start = 1'b1;
+    cycles(wait_cycles);
+    reset_pulse(reset_cycles);
+
+    // watch for longer than a run: without a new edge nothing may start
+    watched = 0;
+    while (watched < HELD_START_WATCH) begin
+      cycles(1);
+      watched = watched + 1;
+      if (bist_done !== 1'b0 || bist_fail !== '0) begin
+        fail($sformatf("bist_start_held: bist_done %b bist_fail %h %0d cycles after rst_n rose, %s", bist_done,
+                       bist_fail, watched, "with bist_start held high and no new edge"));
+        break;
+      end
+    end
+    note($sformatf("bist_start_held: bist_done watched for %0d cycles with bist_start held high", watched));
+
+    // a new edge of the shortest pulse starts a run
+    bist_start = 1'b0;
+    cycles(BIST_HOLD);
+    bist_run('0, BIST_HOLD_MIN);
+  endtask
+
+  // Stop the clock low after the falling edge just passed
+  // The wait covers the rising edge that the clock would have made.
+  task automatic stop_clock();
+    clock_running = 1'b0;
+    #(SHIFT_PERIOD_NS);
+  endtask
+
+  task automatic start_clock(real period);
+    clock_period = period;
+    clock_running = 1'b1;
+  endtask
+
+  // test shift_entry: scan shift entered with traffic in flight, then a reset and a clean case
+  task automatic test_shift_entry();
+    string  name;
+    int     shift_cycles;
+    longint first_offer;
+    name = tsd_pkg::K == 8 ? "reset_post" : $sformatf("k%0d", tsd_pkg::K);
+    set_traffic(30, 6, 0, 0, 0, 0, 0, PRIOR_DELAY, PRIOR_DELAY);
+    power_up(10);
+
+    // run traffic with llr_ready high until the first LLRs are about to enter the output queue
+    start_case(name);
+    while (qr_valid !== 1'b1) begin
+      cycles(1);
+    end
+    first_offer = cycle;
+    while (out_index == 0) begin
+      cycles(1);
+    end
+    cycles(SHIFT_ENTRY);
+    note($sformatf("shift entry %0d cycles after the first QR beat was offered, %0d output beats checked",
+                   cycle - first_offer, out_index));
+
+    // stop the clock, idle the functional inputs and enter shift
+    stop_clock();
+    scan_state = 1'b1;
+    checking = 1'b0;
+    stop_traffic();
+    ready_hold = 1'b1;
+    qr_valid = 1'b0;
+    pri_valid = 1'b0;
+    llr_ready = 1'b0;
+    #(SHIFT_PERIOD_NS);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SHIFT_PERIOD_NS);
+
+    // shift random scan data at the shift period
+    shift_cycles = draw(test_random, 200, 400);
+    note($sformatf("shift for %0d cycles of %0.1f ns with random scan_in", shift_cycles, SHIFT_PERIOD_NS));
+    scan_in = 24'(draw(test_random, 0, 24'hff_ffff));
+    start_clock(SHIFT_PERIOD_NS);
+    repeat (shift_cycles) begin
+      cycles(1);
+      scan_in = 24'(draw(test_random, 0, 24'hff_ffff));
+    end
+
+    // leave shift, restart the clock at its period and reset the block
+    stop_clock();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    #(SHIFT_PERIOD_NS);
+    start_clock(period_ns);
+    note("shift left, clock back at its period");
+    system_reset(RESET_MIN);
+    ready_hold = 1'b0;
+    light_traffic();
+    run_case(name);
+  endtask
+
   // test prior_ahead: priors sent ahead of the producing pass's reads
   task automatic test_prior_ahead();
     light_traffic();
@@ -1103,6 +1248,7 @@ module tallapoosa_sd_tb;
     low_edges = 0;
     high_edges = 0;
     reset_seen = 1'b0;
+    scan_state = 1'b0;
     mode_edges = 0;
     set_traffic(0, 0, 0, 0, 0, 0, 0, PRIOR_DELAY, PRIOR_DELAY);
 
@@ -1188,6 +1334,8 @@ module tallapoosa_sd_tb;
       "prior_ahead": test_prior_ahead();
       "bist_pass": test_bist_pass();
       "bist_fail": test_bist_fail();
+      "bist_start_held": test_bist_start_held();
+      "shift_entry": test_shift_entry();
       "kother": test_kother();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

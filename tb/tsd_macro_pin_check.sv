@@ -153,7 +153,12 @@ module tsd_macro_pin_check (
 
     // Arm once rst_n has been low on the edges of the synchronizer and the
     // region copy, and count from the cycle after, when the collars' enable
-    // flops have taken the reset.
+    // flops have taken the reset. Shift leaves scan data in those flops, so
+    // it disarms the check until the next reset.
+    if (shift) begin
+      armed = 1'b0;
+      counting = 1'b0;
+    end
     if (armed) begin
       counting = 1'b1;
     end
