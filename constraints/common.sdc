@@ -25,12 +25,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they get twice the cell derate.
+# The SRAM macros have a typical view only, so their delay arcs get twice the cell derate, and their setup and hold
+# checks are widened by 10%. The timer scales a hold check by the early factor, so that factor is 1.10 here, not 0.90.
 foreach macro {fakeram_256x64 fakeram7_128x64} {
   set macro_cells [get_lib_cells -quiet */$macro]
   if {[llength $macro_cells]} {
     set_timing_derate -early 0.90 -cell_delay $macro_cells
     set_timing_derate -late 1.10 -cell_delay $macro_cells
+    set_timing_derate -late 1.10 -cell_check $macro_cells
+    set_timing_derate -early 1.10 -cell_check $macro_cells
   }
 }
 

@@ -5,13 +5,13 @@ set clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 file delete $clock_report
 
 # Hang the macros on the tree
-# The macros need 50 ps of hold on every input; clocked about 60 ps ahead of the registers that launch into
-# them, they meet it without delay buffers. The aim is 50 ps on the estimated wires, because the extracted
-# offsets of R08 read up to 14 ps larger.
+# The macros need 55 ps of hold on every input, their view's 50 ps with the 10% check derate. Clocked ahead
+# of the registers that launch into them, they meet most of it by that offset and not by delay buffers. The
+# aim is the check's 55 ps on the estimated wires; the extracted offsets of R08 read up to 14 ps larger.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-tsd_hang_macro_clocks clk 50
+tsd_hang_macro_clocks clk 55
 
 # Stitch the chains again by clock leaf
 source [file join [file dirname [info script]] scan_restitch.tcl]
