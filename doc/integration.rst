@@ -233,8 +233,9 @@ jitter than these figures cover needs the block timed again with the larger
 figure.
 
 The SRAM macros' clock pins hang on the register tree ahead of the flops of
-their collars, so that their 50 ps input hold is met by the offset without delay
-buffers. This offset is inside the block and needs nothing from you.
+their collars, so that most of their input hold (55 ps with the derate) is met
+by the offset and not by delay buffers. This offset is inside the block and
+needs nothing from you.
 
 Reset
 -----
@@ -467,7 +468,8 @@ What rests on estimates
 -----------------------
 
 - The kit ships only a typical view of each SRAM macro. The block's timing
-  therefore derates the macros by 10%, early and late, at every corner.
+  therefore derates the macros' clock-to-output delays by 10%, early and
+  late, and widens their setup and hold checks by 10%, at every corner.
 - The SRAMs' power is their stated figure, 3 mW for each ``fakeram_256x64``
   and 2 mW for each ``fakeram7_128x64``, active every cycle (96 mW for all
   34), beside what their Liberty views give. Sign-off counts 228.5 mW for the

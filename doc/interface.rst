@@ -302,7 +302,9 @@ must reset the block before functional use. ``bist_mode`` raised and lowered
 with the block idle and no run leaves the block as it was.
 
 ``bist_start`` passes a two-flop synchronizer, so a run starts two or three
-cycles after the edge. Hold ``bist_start`` high for at least three cycles.
+cycles after the edge. Hold ``bist_start`` high for at least three cycles. A
+``bist_start`` that is still high when a reset ends starts no run; it must
+fall and rise again.
 
 Test modes
 ----------
@@ -313,6 +315,8 @@ every clock gate is open, and the macros' chip enables are off. The 24 scan
 chains each start at ``scan_in[i]`` and end at ``scan_out[i]``. A chain
 inverts its data on each flop (the ASAP7 scan flop has only an inverting
 output). In ``func`` and ``bist`` modes ``test_mode`` and ``scan_en`` are low.
+In ``shift`` the registers hold scan data, so reset the block before
+functional use.
 
 Where requests meet
 -------------------

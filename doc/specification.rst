@@ -338,7 +338,8 @@ of every cycle, so a macro's address pin is defined only while its chip enable
 is high.
 
 The kit ships only a typical view of each macro, so both are timed with a 10%
-derate. For power and IR analysis a 256x64 takes 3 mW and a 128x64 2 mW,
+derate on their clock-to-output delays (0.90 early, 1.10 late) and on their
+setup and hold checks (both 1.10, so 55 ps in place of 50). For power and IR analysis a 256x64 takes 3 mW and a 128x64 2 mW,
 active every cycle. These figures rest on an abstract and typical-only SRAM
 model and are estimates.
 
@@ -475,8 +476,8 @@ to M7. Static IR drop is at most 3% per rail.
 the edge from the west). The tree is built with a skew bound of 30 ps and a
 sink slew of 60 ps, on M5 to M7, and its trunk nets get double width and
 spacing. The macro clock pins are taken off before the tree and hung on the
-register tree about 60 ps ahead of their collar flops, so the macros' 50 ps
-input hold is met by the clock offset and not by delay buffers. Each macro
+register tree about 60 ps ahead of their collar flops, so most of the macros'
+55 ps input hold is met by the clock offset and not by delay buffers. Each macro
 clock has a tap buffer beside the driver of an early tree net, so the tree
 sees one input pin, then the macro's clock gate beside the macro, and a
 drive buffer after the gate for the 25 fF pin, so the gate drives only one
