@@ -47,6 +47,12 @@ R22  ``67afb5a``, K = 8   CI, early run       (R20)     (R20)      (R20)      (R
 R23  ``67afb5a``, K = 8   release, PASS       +16.5 s   0.0        +8.5 s     16        0      117,336  21,827
 R24  ``67afb5a``, K = 8   bench, mutants      (R20)     (R20)      (R20)      (R20)     (R20)  117,336  (R20)
 R25  ``67afb5a``, K = 8   release, PASS       +16.5 s   0.0        +8.5 s     16        0      117,336  21,827
+R26  ``67afb5a``, K = 8   GDS, derate only    +4.2 r    0.0        +3.7 r     10        0      117,336  22,011
+R26  ``6cc2e67``, K = 8   GDS, aim 50 ps      +10.7 s   0.0        +7.6 s     (n/a)     0      117,325  (n/a)
+R26  ``6cc2e67``, K = 8   GDS, aim 55 ps      +8.6 s    0.0        +9.0 s     10        0      117,325  21,793
+R26  ``6cc2e67``, K = 8   GDS, aim 60 ps      +6.8 r    0.0        +5.1 r     9         0      117,325  21,887
+R27  ``6cc2e67``, K = 8   GDS, SIGNOFF PASS   +8.6 s    0.0        +9.0 s     10        0      117,325  21,793
+R27  ``6cc2e67``, K = 8   GDS, hold trial     -0.9 r    -0.0       +9.5 r     36        0      117,325  21,955
 ===  ===================  ==================  ========  =========  =========  ========  =====  =======  ==========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -76,7 +82,13 @@ failed only the die-area goal under a pending row that named no item, and
 the record, whose figures are still release 1.1's. R21 is ``make signoff``
 in a fresh clone after the record was written again from R20's layout. It
 repeated R20's layout exactly and gave SIGNOFF OPEN with only the die-area
-goal open.
+goal open. R26's rows are trial layouts with the macros' check
+derate: release 2.1's RTL with the derate alone, and the RTL with both mends
+at macro clock aims of 50, 55 and 60 ps; their s figures come from
+``signoff run --only slack,electrical``, not a whole run. R27's first row
+is R26's 55 ps layout rebuilt from fresh clones, whose own read-back fails;
+its second, a trial that gave the input driver to setup alone in the
+layout's constraints, was not kept.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
 --record`` wrote it in run R11, and R14 wrote its bench and power figures
@@ -129,3 +141,9 @@ Records
   fresh clone
 - ``r25_release.rst``: the release run of release 2.1 from a clean checkout,
   and CI with its threads moved
+- ``r26_three_repairs.rst``: the BIST start held across a reset, the RTL
+  assertions in scan shift and the macros' check derate, their tests, and
+  the layout trials with the derate
+- ``r27_signoff.rst``: ``make signoff`` on R26's layout from fresh clones,
+  the renewed record, the read-back's failure at the prior port's inputs and
+  a trial of the layout's input hold without drivers
