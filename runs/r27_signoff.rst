@@ -111,8 +111,20 @@ pin. It moved the whole layout: 4,080 hold buffers after the tree (3,458
 before), own setup -0.9 ps at SS, and a macro clock 3.2 ps ahead of its
 collar on the tree's estimated wires, under the 30 ps that the clock check
 requires. It was not kept, and the constraints are those of ``62d4c3f``.
-The read-back miss stands in ``signoff/pending``; a repair of the port hold
-on the routed layout alone is the next step.
+
+A second trial left the layout alone up to the ECO stage, and there
+lowered each functional input's minimum delay by its driver's delay (found
+with the delay counted from the clock's ideal edge, the larger of the two
+corners, up to 37.7 ps over 332 inputs), so that the stage's hold repair
+covered the hold from the pin. It added 27 cells, resized 11 and routed 86
+nets again (0 router DRC). The mode SDCs' slack did not move (+2.6 ps setup
+at SS, +9.2 ps hold at FF by the routed report; ``signoff run --only
+slack,electrical`` passed with +8.6 and +9.0 ps), nor the clock figures, and
+with its own views ``make handoff-check`` passed at both corners: ``pri_*``
+hold by the models +13.9 ps at SS and +6.1 ps at FF, ``pri_*`` setup with
+the driver 21.2 ps at SS (48.5 before). That change is not in this
+record's commits, since ``make signoff`` could not run on it here. The
+read-back miss stands in ``signoff/pending`` until it does.
 
 CI
 --
