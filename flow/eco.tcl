@@ -43,6 +43,39 @@ eco_extract before
 set ::clock_tree_built 1
 read_sdc $::env(TSD_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Time input hold from the pin
+# The hand-off models carry no input drivers, so no input's hold may rest on the driver's delay. Each functional
+# input's minimum delay is lowered by its driver's delay, the larger of the two corners, so that the repair below
+# covers it; the mode SDCs keep their drivers. With the delay counted from the clock's ideal edge for a moment,
+# the arrival at the port is the driver's delay alone.
+set functional_inputs [get_ports {qr_valid qr_data[*] pri_valid pri_data[*] pri_first pri_tag[*] llr_ready}]
+set_input_delay -clock clk -min 0 $functional_inputs
+set drivers {}
+set unloaded 0
+foreach port $functional_inputs {
+  if {![llength [get_fanout -from $port -endpoints_only -flat]]} {
+    incr unloaded
+    continue
+  }
+  set driver 0.0
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -from $port -path_delay min -corner $corner]
+    if {![llength $paths]} {
+      error "eco: no minimum path from input [get_full_name $port] at corner $corner"
+    }
+    set driver [expr {max($driver, [get_property [lindex [get_property [lindex $paths 0] points] 0] arrival])}]
+  }
+  dict set drivers [get_full_name $port] $driver
+}
+dict for {name driver} $drivers {
+  set_input_delay {*}$::outside -min [expr {-$driver}] [get_ports $name]
+}
+set widest [tcl::mathfunc::max {*}[dict values $drivers]]
+set report [open $::eco_report a]
+puts $report [format "input hold from the pin: minimum delay lowered at %d inputs, by up to %.1f ps; %d inputs reach no register" [dict size $drivers] $widest $unloaded]
+close $report
+puts [format "eco: minimum input delay lowered at %d inputs, by up to %.1f ps; %d inputs reach no register" [dict size $drivers] $widest $unloaded]
 eco_report before
 
 # Leave a clean routed design alone
