@@ -10,20 +10,21 @@ M9 straps. This guide gives what you need to place, power, clock, reset, time
 and test one instance. The ports and their protocols are given in the interface
 description (Tallapoosa-SD interface), and the function in the specification.
 
-The figures come from the layout of runs R26 and R27 (RTL of commit
-``6cc2e67``, constraints of ``62d4c3f``, final DEF sha256
-``859c2777df117d35``), unless a figure names another run. R27 rebuilt that
-layout exactly from a fresh clone of commit ``efc5788``, and its ``make
-signoff`` gave SIGNOFF PASS with nothing pending. Figures that name run R20
-are those of release 2.0's layout and were not measured again.
+The figures come from the layout of run R28 (RTL of commit ``6cc2e67``,
+constraints of ``62d4c3f``, ECO stage of ``3deaa73``, final DEF sha256
+``61bdf635e10eec0e``), unless a figure names another run. R28 built that
+layout from a fresh clone of commit ``600f347``, and its ``make signoff``
+gave SIGNOFF PASS with the project's own checks passing and nothing
+pending. Figures that name run R20 are those of release 2.0's layout and
+were not measured again.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/``. The views described
-here, and the committed copies in ``views/``, come from the layout of runs
-R26 and R27 (views of commit ``a15951b``). Each file's title names the layout
-by the checksum of its final DEF, sha256 ``859c2777df117d35``.
+here, and the committed copies in ``views/``, come from the layout of run
+R28 (views of commit ``4dc5e97``). Each file's title names the layout by the
+checksum of its final DEF, sha256 ``61bdf635e10eec0e``.
 
 The LEF of release 2.0 differs from release 1.1's in its size, 316.17 x
 212.22 um in place of 325.89 x 218.70 um, and in the pin positions along
@@ -59,13 +60,13 @@ hands off the ``func`` one only if its every arc bounds the same arc of the
 clock's latest tree path, which is up to 0.30 ps shorter at SS because every
 clock gate is open. In ``bist`` the ``func`` model is pessimistic only at
 ``qr_valid`` (setup, and hold at FF) and ``pri_valid`` (hold), by up to
-33.5 ps at SS and 17.3 ps at FF in run R27, because ``bist_mode`` removes their
+33.5 ps at SS and 17.3 ps at FF in run R28, because ``bist_mode`` removes their
 worst paths, and those ports are idle in BIST. Time every mode with the same
 model and that mode's handed-off SDC.
 
 ``rst_n`` and ``bist_start`` have no arc in the models. The block times them as
 the flat netlist does, by a 400 ps maximum delay from the pin to the first
-synchronizer stage, with no hold check and no setup against ``clk``. In run R27
+synchronizer stage, with no hold check and no setup against ``clk``. In run R28
 the path inside the block uses 71.6 ps (``rst_n``) and 52.4 ps
 (``bist_start``) of it at SS, and 35.8 and 26.7 ps at FF. Your timing of these
 two pins ends at the block pin. To bound your own wire to them, put your own
@@ -175,13 +176,13 @@ straps at x = 9.36 + 21.6k um, for k from 0 to 14, so each rail has a pitch
 of 21.6 um. In MY these become 7.61 + 21.6k um for VSS and 4.41 + 21.6k um
 for VDD.
 
-The static IR drop in run R27 is 1.28% on VDD and 1.31% on VSS. That figure
+The static IR drop in run R28 is 1.28% on VDD and 1.31% on VSS. That figure
 takes every M9 strap of both rails as an ideal source, so it holds only if your
 grid connects to all 15 straps of each rail. The specification's limit is 3%
 per rail in total. Your grid's drop from the supply to the straps adds to the
 block's, which leaves 1.72% of the supply for the top on VDD and 1.69% on VSS.
 
-In the workload run at the typical corner the layout of run R27 takes
+In the workload run at the typical corner the layout of run R28 takes
 169.8 mW, split by class as below. The macro rows, and so the total, are
 estimates, because they rest on the kit's abstract, typical-only macro model
 (section What rests on estimates). Each macro is now clocked only in the cycles
@@ -201,7 +202,7 @@ Logic                                           10.60
 Inverters                                       4.06
 Buffers                                         1.40
 Standard cells, the six rows above              64.90
-Total (run R27)                                 169.84
+Total (run R28)                                 169.84
 Total of release 2.0 (run R20)                  170.10
 Total of release 1.1 (run R15)                  297.3
 ==============================================  ==========
@@ -214,11 +215,11 @@ Clock
 pin with a skew bound of 30 ps and a sink slew of 60 ps.
 
 =====================================  ==================  ==================
-Figure (run R27, extracted wires)      Slow corner (SS)    Fast corner (FF)
+Figure (run R28, extracted wires)      Slow corner (SS)    Fast corner (FF)
 =====================================  ==================  ==================
 Insertion delay, pin to registers      288.9 to 332.5 ps   181.0 to 218.4 ps
 Mean insertion delay                   305.8 ps            195.4 ps
-Register skew                          43.6 ps             37.3 ps
+Register skew                          43.6 ps             37.4 ps
 SRAM clock ahead of its collar         42.7 to 71.9 ps     28.5 to 56.4 ps
 =====================================  ==================  ==================
 
@@ -275,7 +276,9 @@ Each port's budget is the share of the cycle outside the block. The budgets
 count from the mean clock arrival at the block's registers, not from the ``clk``
 pin (design review, section Plan review, DR-13). The minimum delay of every
 clocked port is 0 ps. The sign-off timed every input from a
-``BUFx2_ASAP7_75t_R`` and every output into 4 fF.
+``BUFx2_ASAP7_75t_R`` and every output into 4 fF. The inputs' hold is met at
+the pin as well, without the driver's delay, so a 0 ps minimum delay holds
+whatever drives them.
 
 ===============================================  =====  ========================  ===================
 Ports                                            Dir    Max delay outside         Partner
@@ -303,7 +306,7 @@ Ports                                            Dir    Max delay outside       
 The functional budgets hold in all three modes. In ``func`` and ``bist`` the
 scan ports are idle, and their 150 ps keeps the chain ends beside their pins.
 In ``shift`` the tester takes 1.5 ns of each 5 ns cycle for its pads and skew.
-In run R27 the registers behind the ports are clocked within 18.2 ps of the
+In run R28 the registers behind the ports are clocked within 18.2 ps of the
 mean arrival at SS and 20.3 ps at FF, against a limit of 35.7 ps (5% of the
 period).
 
@@ -322,7 +325,7 @@ the block's tree delay off every check. The models' setup and hold arcs already
 hold the block's 5% derates, while their clock-to-output arcs are nominal, so
 apply your own derates at the top. The handed-off SDC of each mode writes the
 budgets out as numbers, counted from the clock arrival of one register near
-the mean (284.0 ps at the slow corner in run R27), so it reads without the
+the mean (284.0 ps at the slow corner in run R28), so it reads without the
 project's own constraint files. The files in ``constraints/`` are the project's
 source for them: ``common.sdc`` and one file per mode, whose budgets follow the
 tree when they are read.
@@ -337,29 +340,23 @@ read up to 5 ps more optimistic than the flat netlist (0.7% of the period),
 and up to 40 ps more pessimistic, because the models' writer computes some
 input path delays higher than the sign-off timer. It also fails if a model has
 an arc at ``rst_n`` or ``bist_start``, or if the flat netlist times them other
-than by the maximum delay. The figures from the layout of run R27 (``final.def``
-sha256 ``859c2777df117d35``) are below, as model minus flat netlist.
+than by the maximum delay. The figures from the layout of run R28 (``final.def``
+sha256 ``61bdf635e10eec0e``) are below, as model minus flat netlist.
 
 =====  ======  ===================  ==================  ===============  ==================
 Mode   Corner  Widest setup offset  Widest hold offset  Most optimistic  Checks over 5 ps
                                                                          pessimistic
 =====  ======  ===================  ==================  ===============  ==================
-func   SS      -13.1 ps             -14.8 ps            +0.58 ps         33
-bist   SS      -16.1 ps             -14.8 ps            +0.58 ps         34
-shift  SS      -13.3 ps             -14.8 ps            +0.58 ps         33
-func   FF      -5.2 ps              -13.4 ps            +0.22 ps         26
-bist   FF      -12.4 ps             -13.4 ps            +0.22 ps         27
+func   SS      -13.1 ps             -14.8 ps            +0.57 ps         33
+bist   SS      -16.1 ps             -14.8 ps            +0.57 ps         34
+shift  SS      -13.3 ps             -14.8 ps            +0.57 ps         33
+func   FF      -5.2 ps              -13.4 ps            +0.21 ps         26
+bist   FF      -12.4 ps             -13.4 ps            +0.21 ps         27
 shift  FF      -5.2 ps              -13.4 ps            +0.51 ps         26
 =====  ======  ===================  ==================  ===============  ==================
 
-On this layout the read-back fails on the input budget of the prior port.
-The models' hold at up to 12 ``pri_data`` inputs misses the budget's 0 ps
-minimum, by up to 11.6 ps at SS and 5.0 ps at FF, and the flat netlist
-without its input drivers reads the same (-11.8 and -5.0 ps). Sign-off,
-which counts the BUFx2 driver that the specification puts at every input,
-reads +23.9 and +8.8 ps there. Until the layout is mended, give the
-``pri_data`` inputs at least 12 ps of minimum delay at the pin, which that
-driver does. The other ports meet their budgets by the models.
+Every port meets its budget by the models. The closest input is the prior
+port's, whose hold by the models is 13.9 ps at SS and 6.1 ps at FF.
 
 In ``shift`` the timer leaves everything behind the 117 clock gates untimed
 (the registers behind 83 of them and the macros behind the other 34), because
@@ -384,7 +381,7 @@ In ``func`` and ``bist`` mode ``test_mode`` and ``scan_en`` are low.
 
 The chains are stitched after the clock tree, so that the flops of one clock
 leaf follow one another and a shift hop seldom crosses from one leaf to another
-(1,554 of 30,957 hops do in run R27). The leaves are cut into 24 runs by
+(1,554 of 30,957 hops do in run R28). The leaves are cut into 24 runs by
 their x position, chain 0 in the west. Each chain runs north along the west half of its
 run and back south along the east half, so that both its ends lie near the
 south edge.
@@ -393,7 +390,7 @@ south edge.
 Figure                                 Value
 =====================================  ============================================
 Chains                                 24
-Length (run R27)                       1,290 in chains 0 to 20, 1,289 in 21 to 23
+Length (run R28)                       1,290 in chains 0 to 20, 1,289 in 21 to 23
 Shift clock                            5 ns
 =====================================  ============================================
 
@@ -425,7 +422,7 @@ solid background and once on a checkerboard.
    undefined after BIST.
 
 A ``bist_start`` edge while a run is going on is ignored, and so is one while
-``bist_mode`` is low. In run R27 the bench measured 5,127 cycles from the
+``bist_mode`` is low. In run R28 the bench measured 5,127 cycles from the
 ``bist_start`` edge to ``bist_done``, on the RTL and on the final netlist, which
 is 3.66 us at 714 ps. The specification's limit is 20,000 cycles.
 

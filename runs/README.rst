@@ -54,6 +54,7 @@ R26  ``6cc2e67``, K = 8   GDS, aim 60 ps      +6.8 r    0.0        +5.1 r     9 
 R27  ``6cc2e67``, K = 8   GDS, SIGNOFF PASS   +8.6 s    0.0        +9.0 s     10        0      117,325  21,793
 R27  ``6cc2e67``, K = 8   GDS, hold trial     -0.9 r    -0.0       +9.5 r     36        0      117,325  21,955
 R27  ``6cc2e67``, K = 8   GDS, ECO trial      +8.6 s    0.0        +9.0 s     10        0      117,325  21,795
+R28  ``6cc2e67``, K = 8   GDS, SIGNOFF PASS   +8.6 s    0.0        +9.0 s     10        0      117,325  21,795
 ===  ===================  ==================  ========  =========  =========  ========  =====  =======  ==========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -90,8 +91,8 @@ at macro clock aims of 50, 55 and 60 ps; their s figures come from
 is R26's 55 ps layout rebuilt from fresh clones, whose own read-back fails;
 its second, a trial that gave the input driver to setup alone in the
 layout's constraints, was not kept; its third, a trial that repaired input
-hold from the pin in the ECO stage, passed the read-back and is not yet
-committed.
+hold from the pin in the ECO stage, passed the read-back. R28 is that
+change, committed, and ``make signoff`` on it from a fresh clone.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
 --record`` wrote it in run R11, and R14 wrote its bench and power figures
@@ -150,3 +151,5 @@ Records
 - ``r27_signoff.rst``: ``make signoff`` on R26's layout from fresh clones,
   the renewed record, the read-back's failure at the prior port's inputs and
   a trial of the layout's input hold without drivers
+- ``r28_input_hold.rst``: the inputs' hold met at the pin in the ECO stage,
+  and ``make signoff`` on that layout from a fresh clone
