@@ -465,7 +465,7 @@ endef
 # group, whose mutant run set CI at 32 minutes on two threads (run R24), takes a third.
 CI_DIR = build/ci
 FUNCTION_CORES = 3
-BENCH_CORES = 2
+BENCH_CORES = 3
 FAULT_CORES = 2
 EARLY_CORES = 4
 CI_GROUPS = function:signoff-function:$(FUNCTION_CORES) bench:ci-bench:$(BENCH_CORES) faults:ci-faults:$(FAULT_CORES) \
