@@ -46,9 +46,9 @@ The stages before it are unchanged, and its starting setup, -2.9 ps at one
 end, is R27's, which the stage's resizing mends as it did there. Its hold
 figures hold the lowered minimum delays; by the mode SDCs the routed report
 reads +2.6 ps setup at SS and +9.2 ps hold at FF, as in R27. The router
-left no DRC violation. The final DEF is sha256 ``61bdf635e10eec0e``, the same as R27's
-scratch trial of this change, and the views of ``4dc5e97`` are written from
-it.
+left no DRC violation. The final DEF is sha256 ``61bdf635e10eec0e``, the
+same as R27's scratch trial of this change, and the views of ``4dc5e97``
+are written from it.
 
 ================================  ====================  ====================
 Figure                            R27 (``859c2777``)    R28 (``61bdf635``)
@@ -63,9 +63,9 @@ Hold buffers                      7,128                 7,155
 Setup SS, hold FF (sign-off)      +8.6, +9.0 ps         +8.6, +9.0 ps
 ================================  ====================  ====================
 
-The prior inputs' setup with the driver fell from 48.5 to 21.2 ps of the
-360 ps budget's share, since the new buffers sit on those paths; it is
-still met in every mode. The read-back's table of model against flat
+The prior inputs' setup with the driver fell from 48.5 to 21.2 ps at SS in
+``func`` and ``bist``, since the new buffers sit on those paths; by the
+models it is 55.9 ps there, and every other mode and corner has more. The read-back's table of model against flat
 netlist is unchanged in its widest offsets (-16.1 ps setup and -14.8 ps
 hold at SS, -12.4 and -13.4 ps at FF), and the most optimistic model
 check is +0.57 ps at SS and +0.51 ps at FF, under the 5 ps allowed.
@@ -106,13 +106,26 @@ clock check (skew 43.6 ps at SS and 37.4 ps at FF, macro offset 42.7 to
 hold at FF), the routed gate, both equivalence proofs, the scan shift of
 all 24 chains, the read-back at both corners and the bench's fourteen
 Verilator runs. ``make signoff`` ended with rc 0 after 5,535 s (1 hour 32
-minutes). The hold buffer census on the same DEF counts 7,155 (scan 1,028,
-payload 3,914, port 123, logic 2,090), still over the project's target of
-6,705.
+minutes). Of the own figures, the register skew at FF (37.4 ps against
+37.3) and the utilization (67.8% against 67.7%) moved with the ECO's
+buffers; the others equal R27's. The hold buffer census, run on the
+project's own build of the same DEF (same sha256), counts 7,155 (scan
+1,028, payload 3,914, port 123, logic 2,090), still over the project's
+target of 6,705.
 
 No release run was made of this layout.
 
 CI
 --
 
-CI_SECTION
+``.ci/run`` in a fresh clone of ``8518a29``, with an empty home,
+``FLOW_HOME`` unset and nothing else running, passed in 36 minutes 30
+(2,190 s). The function, fault and layout groups ended by 1,331 s, and the
+bench group at 2,187 s: its two threads were held by ``make kother``'s two
+builds, one after the other, and by the four-state runs until about 1,500
+s, and only then did the bench on an open macro clock gate start its own
+build (11 minutes). With a third thread for the bench group (``9003213``),
+CI in a fresh clone of that commit passed in 29 minutes 1 (1,741 s):
+function 1,151 s, faults 1,224 s, layout 1,333 s and bench 1,738 s, which
+still sets the time. Both layouts gave final DEF ``61bdf635e10eec0e``. No
+check was moved or dropped.
