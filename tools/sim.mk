@@ -68,7 +68,8 @@ define poppy_bench_bad
   fi
 endef
 
-.PHONY: drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad bist-start-held-bad shift-entry-bad
+.PHONY: drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad bist-start-held-bad shift-entry-bad \
+  shift-exit-bad
 drive-bad:
 	$(call poppy_bench_bad,drive-bad,+test=windows +drive_ns=0.1785,FAIL drive: a stream input changed 0.179 ns after the rising edge)
 
@@ -110,3 +111,7 @@ bist-start-held-bad:
 # shift_entry on an output queue whose assertions only a reset turns off, so that one fires in shift
 shift-entry-bad:
 	$(call poppy_patch_bad,shift_entry_bad,queue_checks_in_shift.patch,shift_entry,ERROR: rtl/tsd_output_queue.sv:[0-9]*: \[ProcAssertFail\])
+
+# shift_exit on an output queue whose assertions wake when shift ends, before the reset has reached the queue
+shift-exit-bad:
+	$(call poppy_patch_bad,shift_exit_bad,queue_checks_after_shift.patch,shift_exit,ERROR: rtl/tsd_output_queue.sv:[0-9]*: \[ProcAssertFail\])
