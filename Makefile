@@ -27,8 +27,8 @@ help:
 	@echo "make units-grt          the same on the globally routed design (make grt), with its routes"
 	@echo "make check-floorplan-bad  the same check on a DEF with a flipped macro, which must fail"
 	@echo "make lint               lint of the RTL at K = 8, 16 and 24"
-	@echo "make bench              the bench's fourteen runs in Verilator"
-	@echo "make regression         the fourteen runs over ten seeds, SEEDS=\"1 2 ...\" to choose them"
+	@echo "make bench              the bench's fifteen runs in Verilator"
+	@echo "make regression         the fifteen runs over ten seeds, SEEDS=\"1 2 ...\" to choose them"
 	@echo "make drive-bad          windows driven a quarter period after the edge, which must fail"
 	@echo "make skid-fill-bad      backpressure with prior beats eight cycles apart, whose skid entry never fills, which must fail"
 	@echo "make prior-ahead-bad    prior_ahead with priors returned after their LLR beats, which must fail"
@@ -36,6 +36,7 @@ help:
 	@echo "make prior-ready-bad    prior_ahead on a prior port whose ready stays high with two beats held, which must fail"
 	@echo "make bist-start-held-bad  bist_start_held on a BIST controller that clears start_seen in reset, which must fail"
 	@echo "make shift-entry-bad    shift_entry on an output queue whose assertions stay on in shift, which must fail"
+	@echo "make shift-exit-bad     shift_exit on an output queue whose assertions check the state that shift leaves, which must fail"
 	@echo "make kother             the bench at K = 16 and K = 24 against their cases"
 	@echo "make close-children-bad close_children on a child sorter that names one child wrong, which must fail"
 	@echo "make enable-check-bad   the bench on a vector buffer with an extra read enable, which must fail"
@@ -171,7 +172,7 @@ lint:
 COMMA := ,
 BENCH_DIR = build/bench
 BENCH_RUNS = workload windows framing saturate single reset_traffic reset_repeat backpressure bist_pass bist_fail \
-  close_children prior_ahead bist_start_held shift_entry
+  close_children prior_ahead bist_start_held shift_entry shift_exit
 BENCH_CHECKS = 4
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -j $(NUM_CORES) -f tb/tallapoosa_sd_tb.f tb/models/ICGx1_ASAP7_75t_R.sv \
   --top-module tallapoosa_sd_tb
@@ -185,8 +186,8 @@ bench-build:
 	@$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/k8 -o sim > $(BENCH_DIR)/k8.build.log 2>&1 || { tail -20 $(BENCH_DIR)/k8.build.log; exit 1; }
 
 # The legal K values that the design does not use run a short case of their own, and the runs of the BIST start
-# and the shift entry, whose faults showed at every K
-KOTHER_RUNS = bist_start_held shift_entry
+# and the shift entry and exit, whose faults showed at every K
+KOTHER_RUNS = bist_start_held shift_entry shift_exit
 kother:
 	@mkdir -p $(BENCH_DIR)
 	@for k in 16 24; do \
@@ -482,7 +483,7 @@ CI_FINAL_LANES = scan:scan-shift:$(SCAN_CORES) equivalence:equivalence:$(EQUIVAL
 
 .PHONY: ci-bench ci-faults ci-layout ci-early ci-final ci-final-checks
 ci-bench: lint model kother xcheck drive-bad skid-fill-bad prior-ahead-bad prior-order-bad prior-ready-bad \
-  bist-start-held-bad shift-entry-bad enable-check-gate-bad
+  bist-start-held-bad shift-entry-bad shift-exit-bad enable-check-gate-bad
 
 ci-faults: enable-check-bad reset-gate-bad
 

@@ -147,8 +147,25 @@ module tsd_llr_unit
     assign out_llr[PART_W*p +: PART_W] = value;
   end
 
+`ifndef SYNTHESIS
+  // hold the checks off until a reset
+  // Shift loads every register, and this region's reset copy falls only some
+  // edges after rst_n, so after power-up and after any edge in shift the
+  // checks wait for an edge with the region's reset low.
+  logic stale_state;
+  logic checks_off;
+
+  initial stale_state = 1'b1;
+
+  always @(posedge clk) begin
+    stale_state <= scan_en === 1'b1 || test_mode === 1'b1 || (stale_state && rst_n !== 1'b0);
+  end
+
+  assign checks_off = stale_state || rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1;
+
   // check the latency
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
+  assert property (@(posedge clk) disable iff (checks_off)
     !out_valid || $past(in_valid, LLR_LATENCY));
+`endif
 
 endmodule

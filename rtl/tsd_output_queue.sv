@@ -229,14 +229,28 @@ module tsd_output_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // hold the checks off until a reset
+  // Shift loads every register, and this region's reset copy falls only some
+  // edges after rst_n, so after power-up and after any edge in shift the
+  // checks wait for an edge with the region's reset low.
+  logic stale_state;
+  logic checks_off;
+
+  initial stale_state = 1'b1;
+
+  always @(posedge clk) begin
+    stale_state <= scan_en === 1'b1 || test_mode === 1'b1 || (stale_state && rst_n !== 1'b0);
+  end
+
+  assign checks_off = stale_state || rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1;
+
   // check the credits and the pass order
-  // The checks stay off until the reset has reached this region, since the
-  // flops are unknown before that, and in the scan modes, where they hold
-  // scan data.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
+  assert property (@(posedge clk) disable iff (checks_off)
     !(write_valid && data_count == OUTPUT_COUNT_W'(OUTPUT_DEPTH)));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
+  assert property (@(posedge clk) disable iff (checks_off)
     !send_data || head_first == first_due);
+`endif
 
 endmodule

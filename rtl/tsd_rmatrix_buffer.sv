@@ -89,9 +89,26 @@ module tsd_rmatrix_buffer
   // select the read bank
   assign rd_data = bank_words[select_read];
 
+`ifndef SYNTHESIS
+  // hold the checks off until a reset
+  // Shift loads every register, and this region's reset copy falls only some
+  // edges after rst_n, so after power-up and after any edge in shift the
+  // checks wait for an edge with the region's reset low.
+  logic stale_state;
+  logic checks_off;
+
+  initial stale_state = 1'b1;
+
+  always @(posedge clk) begin
+    stale_state <= scan_en === 1'b1 || test_mode === 1'b1 || (stale_state && rst_n !== 1'b0);
+  end
+
+  assign checks_off = stale_state || rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1;
+
   // check port use
   // Both ports on one bank in one cycle would let the write take the macros.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1)
+  assert property (@(posedge clk) disable iff (checks_off)
     !(wr_en && rd_en && wr_bank == rd_bank));
+`endif
 
 endmodule

@@ -35,6 +35,17 @@ module tallapoosa_sd_tb;
   // header has been taken at once, so shift starts five cycles before that.
   localparam int SHIFT_ENTRY = 134;
 
+  // shift_exit stops the clock seven times, once in each span of ten cycles
+  // from 130 to 199 cycles after the first QR beat is offered, since the
+  // state that shift leaves depends on where the traffic stood. Each time it
+  // shifts for 60 cycles, and rst_n falls 200 ps after llr_ready rises with
+  // the clock stopped.
+  localparam int SHIFT_EXITS = 7;
+  localparam int SHIFT_EXIT_STOP_MIN = 130;
+  localparam int SHIFT_EXIT_STOP_STEP = 10;
+  localparam int SHIFT_EXIT_CYCLES = 60;
+  localparam real SHIFT_EXIT_RESET_NS = 0.2;
+
   // The write pipeline refuses a beat for one cycle, two with a deferred
   // write, so a longer refusal can only be a wait for the producing read.
   localparam int LONG_REFUSAL = 3;
@@ -534,9 +545,11 @@ module tallapoosa_sd_tb;
   endfunction
 
   // Take LLR beats and return priors; the port is left alone until the
-  // first reset has acted, since the block may start in any state.
+  // first reset has acted, since the block may start in any state, and
+  // from shift entry until the next reset has acted, since it holds scan
+  // data then.
   always @(posedge clk) begin
-    if (reset_seen && llr_valid === 1'b1 && llr_ready) begin
+    if (reset_seen && !scan_state && llr_valid === 1'b1 && llr_ready) begin
       take_output();
     end
     llr_ready <= #(input_delay) reset_seen && next_ready();
@@ -1117,6 +1130,33 @@ module tallapoosa_sd_tb;
     clock_running = 1'b1;
   endtask
 
+  // Stop the clock, idle the functional inputs and enter shift
+  task automatic enter_shift();
+    stop_clock();
+    scan_state = 1'b1;
+    checking = 1'b0;
+    stop_traffic();
+    ready_hold = 1'b1;
+    qr_valid = 1'b0;
+    pri_valid = 1'b0;
+    llr_ready = 1'b0;
+    #(SHIFT_PERIOD_NS);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SHIFT_PERIOD_NS);
+  endtask
+
+  // Shift random scan data at the shift period
+  task automatic shift_random(int count);
+    note($sformatf("shift for %0d cycles of %0.1f ns with random scan_in", count, SHIFT_PERIOD_NS));
+    scan_in = 24'(draw(test_random, 0, 24'hff_ffff));
+    start_clock(SHIFT_PERIOD_NS);
+    repeat (count) begin
+      cycles(1);
+      scan_in = 24'(draw(test_random, 0, 24'hff_ffff));
+    end
+  endtask
+
   // test shift_entry: scan shift entered with traffic in flight, then a reset and a clean case
   task automatic test_shift_entry();
     string  name;
@@ -1139,29 +1179,9 @@ module tallapoosa_sd_tb;
     note($sformatf("shift entry %0d cycles after the first QR beat was offered, %0d output beats checked",
                    cycle - first_offer, out_index));
 
-    // stop the clock, idle the functional inputs and enter shift
-    stop_clock();
-    scan_state = 1'b1;
-    checking = 1'b0;
-    stop_traffic();
-    ready_hold = 1'b1;
-    qr_valid = 1'b0;
-    pri_valid = 1'b0;
-    llr_ready = 1'b0;
-    #(SHIFT_PERIOD_NS);
-    test_mode = 1'b1;
-    scan_en = 1'b1;
-    #(SHIFT_PERIOD_NS);
-
-    // shift random scan data at the shift period
+    enter_shift();
     shift_cycles = draw(test_random, 200, 400);
-    note($sformatf("shift for %0d cycles of %0.1f ns with random scan_in", shift_cycles, SHIFT_PERIOD_NS));
-    scan_in = 24'(draw(test_random, 0, 24'hff_ffff));
-    start_clock(SHIFT_PERIOD_NS);
-    repeat (shift_cycles) begin
-      cycles(1);
-      scan_in = 24'(draw(test_random, 0, 24'hff_ffff));
-    end
+    shift_random(shift_cycles);
 
     // leave shift, restart the clock at its period and reset the block
     stop_clock();
@@ -1173,6 +1193,52 @@ module tallapoosa_sd_tb;
     note("shift left, clock back at its period");
     system_reset(RESET_MIN);
     ready_hold = 1'b0;
+    light_traffic();
+    run_case(name);
+  endtask
+
+  // test shift_exit: shift left with llr_ready high and rst_n falling before the clock restarts
+  // The internal reset takes hold only some edges after rst_n falls, so the
+  // first functional edges see the state that shift left.
+  task automatic test_shift_exit();
+    string  name;
+    int     stop_delay;
+    longint first_offer;
+    name = tsd_pkg::K == 8 ? "reset_post" : $sformatf("k%0d", tsd_pkg::K);
+    set_traffic(30, 6, 0, 0, 0, 0, 0, PRIOR_DELAY, PRIOR_DELAY);
+    power_up(10);
+
+    for (int exit_number = 1; exit_number <= SHIFT_EXITS; exit_number++) begin
+      // run traffic with llr_ready high up to the stop
+      start_case(name);
+      while (qr_valid !== 1'b1) begin
+        cycles(1);
+      end
+      first_offer = cycle;
+      stop_delay = SHIFT_EXIT_STOP_MIN + SHIFT_EXIT_STOP_STEP * (exit_number - 1) +
+                   draw(test_random, 0, SHIFT_EXIT_STOP_STEP - 1);
+      cycles(stop_delay);
+      note($sformatf("shift exit %0d: clock stopped %0d cycles after the first QR beat offer, %0d output beats checked",
+                     exit_number, cycle - first_offer, out_index));
+
+      enter_shift();
+      shift_random(SHIFT_EXIT_CYCLES);
+
+      // leave shift with the decoder ready, then drop rst_n before the clock restarts
+      stop_clock();
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      ready_hold = 1'b0;
+      llr_ready = 1'b1;
+      #(SHIFT_EXIT_RESET_NS);
+      rst_n = 1'b0;
+      note("shift left with llr_ready high, rst_n low, clock back at its period");
+      start_clock(period_ns);
+      reset_pulse(RESET_MIN);
+    end
+
+    // check a whole case after the last reset
     light_traffic();
     run_case(name);
   endtask
@@ -1336,6 +1402,7 @@ module tallapoosa_sd_tb;
       "bist_fail": test_bist_fail();
       "bist_start_held": test_bist_start_held();
       "shift_entry": test_shift_entry();
+      "shift_exit": test_shift_exit();
       "kother": test_kother();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
