@@ -75,23 +75,6 @@ module tsd_level_stage
   logic [SCORE_W-1:0]          list_score [K];
   logic [TAG_W-1:0]            list_tag [K];
 
-`ifndef SYNTHESIS
-  // hold the checks off until a reset
-  // Shift loads every register, and this region's reset copy falls only some
-  // edges after rst_n, so after power-up and after any edge in shift the
-  // checks wait for an edge with the region's reset low.
-  logic stale_state;
-  logic checks_off;
-
-  initial stale_state = 1'b1;
-
-  always @(posedge clk) begin
-    stale_state <= scan_en === 1'b1 || test_mode === 1'b1 || (stale_state && rst_n !== 1'b0);
-  end
-
-  assign checks_off = stale_state || rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1;
-`endif
-
   // count the slot and track the two vectors held
   // held[0] covers ages 1 to 8 of a vector and held[1] ages 9 to 16; a new
   // vector restarts the phase, which then equals the age modulo 8.
@@ -175,11 +158,6 @@ module tsd_level_stage
       assign parent_valid[p] = in_list_valid[p];
       assign parent_score[p] = in_list_score[p];
     end
-
-`ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (checks_off)
-      in_list_valid == K'(1) && in_list_score == {{(K-1)*SCORE_W{1'b1}}, {SCORE_W{1'b0}}});
-`endif
   end else begin : held_parents
     always_ff @(posedge capture_clk) begin
       for (int p = LANES; p < K; p++) begin
@@ -394,6 +372,27 @@ module tsd_level_stage
   end
 
 `ifndef SYNTHESIS
+  // hold the checks off until a reset
+  // Shift loads every register, and this region's reset copy falls only some
+  // edges after rst_n, so after power-up and after any edge in shift the
+  // checks wait for an edge with the region's reset low.
+  logic stale_state;
+  logic checks_off;
+
+  initial stale_state = 1'b1;
+
+  always @(posedge clk) begin
+    stale_state <= scan_en === 1'b1 || test_mode === 1'b1 || (stale_state && rst_n !== 1'b0);
+  end
+
+  assign checks_off = stale_state || rst_n !== 1'b1 || scan_en === 1'b1 || test_mode === 1'b1;
+
+  // check the root list
+  if (LEVEL == 7) begin : root_check
+    assert property (@(posedge clk) disable iff (checks_off)
+      in_list_valid == K'(1) && in_list_score == {{(K-1)*SCORE_W{1'b1}}, {SCORE_W{1'b0}}});
+  end
+
   // check the slot timing
   // A vector that enters off the slot of one still held would share lanes.
   assert property (@(posedge clk) disable iff (checks_off)
