@@ -55,6 +55,7 @@ R27  ``6cc2e67``, K = 8   GDS, SIGNOFF PASS   +8.6 s    0.0        +9.0 s     10
 R27  ``6cc2e67``, K = 8   GDS, hold trial     -0.9 r    -0.0       +9.5 r     36        0      117,325  21,955
 R27  ``6cc2e67``, K = 8   GDS, ECO trial      +8.6 s    0.0        +9.0 s     10        0      117,325  21,795
 R28  ``6cc2e67``, K = 8   GDS, SIGNOFF PASS   +8.6 s    0.0        +9.0 s     10        0      117,325  21,795
+R29  ``65ca190``, K = 8   GDS, SIGNOFF PASS   +8.6 s    0.0        +9.0 s     10        0      117,325  21,795
 ===  ===================  ==================  ========  =========  =========  ========  =====  =======  ==========
 
 "est." marks synthesis's own estimate of the layout, not a placed figure.
@@ -92,7 +93,9 @@ is R26's 55 ps layout rebuilt from fresh clones, whose own read-back fails;
 its second, a trial that gave the input driver to setup alone in the
 layout's constraints, was not kept; its third, a trial that repaired input
 hold from the pin in the ECO stage, passed the read-back. R28 is that
-change, committed, and ``make signoff`` on it from a fresh clone.
+change, committed, and ``make signoff`` on it from a fresh clone. R29 is
+``make signoff`` from a fresh clone after an RTL change to the assertions
+alone, which left the synthesized netlist and the layout as R28's.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tallapoosa_sd.toml
 --record`` wrote it in run R11, and R14 wrote its bench and power figures
@@ -153,3 +156,6 @@ Records
   a trial of the layout's input hold without drivers
 - ``r28_input_hold.rst``: the inputs' hold met at the pin in the ECO stage,
   and ``make signoff`` on that layout from a fresh clone
+- ``r29_assertions_after_shift.rst``: the RTL's assertions held off after
+  shift until their region's reset has acted, the new run ``shift_exit``,
+  and ``make signoff`` from a fresh clone
