@@ -122,6 +122,18 @@ sign-off run of the design, bench and coverage checks passed. ``make
 kother`` passed at K = 16 and 24 at ``bd670a7``, before the level stage's
 register moved; CI runs it at ``65ca190``.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of ``65ca190``, with an empty home,
+``FLOW_HOME`` unset and nothing else running, passed in 23 minutes 58
+(1,438 s): faults 1,042 s, function 1,057 s, layout 1,082 s and bench 1,435
+s. The bench group ran ``shift_exit`` at K = 16 and 24 and in four states,
+and ``make shift-exit-bad`` failed the old queue checks as it must. The
+layout gave final DEF ``61bdf635e10eec0e``. R28's measurement at
+``9003213``, with one run fewer, was 1,741 s; the cause of the difference
+was not looked into.
+
 Not done
 --------
 
