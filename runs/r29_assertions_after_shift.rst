@@ -19,9 +19,10 @@ disabled only while ``rst_n`` of the region was not high or ``scan_en`` or
 ``test_mode`` was high, so they were live on that state. In shift every
 clock gate is open, so the output queue's entries and pointers load in
 every cycle, and with ``llr_ready`` high ``send_data`` is true at the first
-edge. The new run on the old RTL (Verilator, seed 1)::
+edge. The new run on the old RTL (Verilator, seed 1, from a draft of the
+bench whose progress line was worded differently)::
 
-  [cycle 1540] shift exit 7: clock stopped 193 cycles after the first QR beat offer, 1 output beats checked
+  [cycle 1540] shift exit 7: clock stopped 193 cycles after the first QR beat was offered, 1 beats checked
   [3084000] %Error: tsd_output_queue.sv:239: Assertion failed in tallapoosa_sd_tb.dut.u_output_queue: 'assert' failed.
 
 Whether a stop fails depends on where the traffic stood. With one stop
