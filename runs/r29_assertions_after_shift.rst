@@ -58,8 +58,8 @@ LLR beat from shift entry until a reset has acted.
 ==================================  =================================  ==========================
 Run                                 Old RTL (``e7a3c79``)              New RTL (``65ca190``)
 ==================================  =================================  ==========================
-``shift_exit``, Verilator, K = 8    assertion at exit 7 (seed 1),      BENCH PASS, seeds 1 to 3
-                                    exit 5 (seed 2)
+``shift_exit``, Verilator, K = 8    assertion at exit 7 (seed 1),      BENCH PASS, seeds 1 to 10
+                                    exit 5 (seed 2)                    (``make regression``)
 ``shift_exit``, Verilator, K = 24   assertion at exit 6 (seed 1),      BENCH PASS (``make
                                     exit 6 (seed 2)                    kother``)
 ``shift_exit``, four states, K = 8  assertion (``make                  BENCH PASS (``make
